@@ -161,3 +161,84 @@ by bench runs are closed.
 The ``ctl_clk`` flops (slave, staging and snapshot words) may exceed one
 chain of 1,000 flops. They get separate chains as needed, which the CI
 layout check covers.
+
+Second review
+=============
+
+A second reading of the plan against the requirements found five more
+cases. Each held for the plan as first written, and each now has a check in
+the testbench that failed on the design before its fix (case 3 excepted,
+which the design already handled).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - After a core reset at power-up the receive port dropped beats up to
+       the next ``tlast``. With the MAC idle that ``tlast`` belongs to the
+       first real frame, which was swallowed and later aged out, so a
+       correct translator showed lost 1 and good 0.
+     - high
+     - The MAC resets its receive path with ``core_rst_n`` as well as its
+       transmit path, so the first beat after a core reset starts a frame.
+       The discard is removed.
+     - ``test=core_reset``, a core reset with both ports idle, then one
+       frame returned correctly: good 1, lost 0
+     - closed
+   * - S2
+     - Entries took their insert time before their frames left the output
+       buffer. With ``tx_axis_tready`` held low for 10 us, every buffered
+       frame aged out, was counted lost, and then counted duplicate when
+       it came back.
+     - high
+     - Age is counted in ``core_clk`` cycles by an age counter that stops
+       while the transmit port is stalled. Five slots of 9,216-byte frames
+       drain in 1,440 cycles, which the default timeout of 4,096 cycles
+       covers with the supported loop.
+     - ``test=aging``, ``tready`` low for 10,627 cycles with frames
+       buffered, no loss and no duplicate; ``test=jumbo``, 9,216-byte
+       frames alone at the default timeout
+     - closed
+   * - S3
+     - A state write to the only running stream had to wait for a cycle
+       outside the stream's read-modify-write window, and at one frame
+       every three cycles there is none, so the command would hang.
+     - medium
+     - None needed. A transmit-state write takes the free cycle and cancels
+       the pending write-back, and a receive-state write goes through the
+       statistics write queue, which is never full for long.
+     - ``test=sequence``, one stream at one frame every three cycles, all
+       four state commands answered within 200 cycles and in effect
+     - closed
+   * - S4
+     - The timestamp was taken a fixed time before the first beat was
+       offered. When the MAC held ``tready`` low on the first beat, the
+       stall was measured as translator latency.
+     - medium
+     - The timestamp is ``tod_time`` two cycles before the first beat is
+       accepted. While the first beat waits, the time, the tag CRC-16 and
+       the UDP checksum are taken again every cycle.
+     - ``test=latency``, the first beat held for 2 us three times, latency
+       minimum equal to maximum; a timestamp assertion on every frame of
+       every run
+     - closed
+   * - S5
+     - The plan gave ``tuser`` no meaning. A long frame with a bad FCS hit
+       and removed its entry long before ``tlast``, and a short one could
+       be dropped with its entry left to age out, so the same error was
+       counted in two different ways.
+     - medium
+     - A looked-up frame that ends with ``tuser`` set gives its event and
+       counts only as a MAC error, in the receive record's spare word. A
+       hit still removes the entry.
+     - ``test=errors``, 64-byte and 1,500-byte frames returned with
+       ``tuser`` set, MAC error equal to frames sent, no loss and no
+       latency
+     - closed

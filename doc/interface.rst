@@ -88,7 +88,7 @@ It is read back in ``STATUS[7:4]``, which reads 3 in the block as built.
      - in
      - 1
      - core
-     - MAC frame error, read on the ``tlast`` beat only
+     - MAC frame error (bad FCS), read on the ``tlast`` beat only
    * - ``rx_axis_tvalid``
      - in
      - 1
@@ -263,10 +263,14 @@ string "123456789" is 0x29B1.
 The sequence number is the stream's ``next sequence`` at issue, and each
 issued frame advances it by one, refused frames included.
 
-The timestamp is ``tod_time`` sampled when the frame reaches the head of the
-output buffer, a fixed number of ``core_clk`` cycles before its first beat is
-presented. Time spent waiting in the output buffer is therefore not part of
-the measured latency.
+The timestamp is ``tod_time`` sampled two ``core_clk`` cycles before the
+cycle in which the frame's first beat is accepted (``tvalid`` and ``tready``
+both 1). While the first beat waits for ``tready``, the block keeps taking
+the time again, and the tag CRC-16 and the UDP checksum follow it, because
+all three are carried in later beats. Time spent in the output buffer or
+waiting for the MAC to take the first beat is therefore not part of the
+measured latency. A pause of ``tready`` after the first beat and before the
+tag beat is part of it.
 
 UDP checksum
 ------------
@@ -414,8 +418,6 @@ passes the parse and tag checks is looked up in the table.
    * - Frame ends before the end of the tag (IPv4 below 58 bytes, IPv6 below
        78 bytes)
      - Discarded
-   * - ``tuser`` = 1 on the ``tlast`` beat of a frame not yet looked up
-     - Discarded
    * - Signature differs from ``SIGNATURE``, or the tag CRC-16 is wrong
      - Bad tag
    * - Otherwise
@@ -437,7 +439,12 @@ hold:
   plus the IPv6 payload length) bytes. Bytes beyond that are padding and are
   ignored.
 - The UDP length equals the IP payload length.
-- ``tuser`` is 0 on the ``tlast`` beat.
+
+A looked-up frame whose ``tlast`` beat has ``tuser`` = 1 was damaged on the
+line, so its checksums and latency mean nothing. It still gives its receive
+event, which counts only as a MAC error (see below), and a hit still removes
+the entry, so the frame is never counted lost as well. ``tuser`` does not
+change the outcome of a frame that is discarded or has a bad tag.
 
 Statistics
 ==========
@@ -453,16 +460,20 @@ event for the stream held in the entry.
 
    * - Event
      - Updates to the stream's record
-   * - Any receive event
-     - received + 1
-   * - Miss (no valid entry for the key)
+   * - Frame ended with ``tuser`` = 1, hit or miss
+     - MAC error + 1, nothing else
+   * - Miss (no valid entry for the key), ``tuser`` = 0
      - duplicate + 1, nothing else
-   * - Hit
+   * - Hit, ``tuser`` = 0
      - latency minimum, maximum and sum updated, the sequence rule applied,
        then exactly one of: checksum error + 1 (verdict bad), mismatch + 1
        (digest differs), good + 1
    * - Lost (entry aged out)
      - lost + 1
+
+Every receive event adds 1 to exactly one of good, mismatch, checksum error,
+duplicate and MAC error, so their sum is the number of frames received for
+the stream.
 
 The sequence rule for a hit with sequence ``s`` compares it with the highest
 sequence ``h`` as a serial number. With ``d = (s - h) mod 2^32``, the frame
@@ -471,10 +482,16 @@ counts as reordered when ``d >= 2^31`` (``h`` unchanged), and ``h`` becomes
 ``h`` = 0xFFFFFFFE a frame with sequence 1 moves ``h`` to 1, and a frame with
 sequence 0xFFFFFFFD that follows counts as reordered.
 
-An entry ages out when a check of its slot finds
+Age is measured by a 40-bit age counter, cleared by a core reset, which
+advances in every ``core_clk`` cycle except those in which the transmit port
+is stalled (``tx_axis_tvalid`` = 1 and ``tx_axis_tready`` = 0). While the MAC
+holds back the transmit stream, frames whose entries are already in the
+table wait in the output buffer, so their entries must not age. An entry
+ages out when a check of its slot finds
 ``(now - insert time) mod 2^24 > AGING_TIMEOUT``, with both times taken as
-``tod_time[TIME_SHIFT +: 24]``. The scan reaches all slots within about
-0.72 us while its queue has room and ``CONTROL.aging`` is 1. A frame
+``age_counter[TIME_SHIFT +: 24]``. ``tod_time`` serves latency only. The scan
+reaches all slots within about 0.72 us while its queue has room and
+``CONTROL.aging`` is 1. A frame
 whose entry has aged out counts as lost and, if it still returns, as a
 received duplicate.
 
@@ -553,7 +570,7 @@ writing latency minimum 0xFFFFFFFF and all other words 0.
    * - 10
      - Highest sequence
    * - 11
-     - Received frames (all receive events, hits and misses)
+     - MAC error (frames ended with ``tuser`` = 1)
 
 Registers
 =========
@@ -735,7 +752,7 @@ The settings are core registers, reset by a core reset only.
      - 3
    * - 6
      - AGING_TIMEOUT
-     - [23:0] in insert-time units (2^``TIME_SHIFT`` ``tod_time`` units)
+     - [23:0] in units of 2^``TIME_SHIFT`` age-counter cycles
      - 4,096
    * - 7
      - TIME_SHIFT
@@ -791,9 +808,10 @@ ready for a transfer in the cycle that follows.
      - Seen at the ports
    * - Core alone
      - ``tx_axis_tvalid`` and ``rx_axis_tready`` are low during the reset, so a
-       frame on the wire is cut short without ``tlast``. Afterwards the
-       receive port drops the beats up to and including the next beat with
-       ``tlast`` = 1, and those frames are not counted. The table is emptied,
+       frame on the wire is cut short without ``tlast``. The MAC must reset
+       its transmit and receive paths with ``core_rst_n`` as well, so the
+       first beat that the receive port accepts after the reset starts a
+       frame. The table is emptied,
        settings, counters and stream enables return to their reset values,
        and generation stops. Templates, transmit state and receive state
        survive. COMMAND writes wait, and a command in flight ends with
@@ -829,14 +847,20 @@ Ordering
    * - TEMPLATE_WRITE while its stream runs
      - Each frame uses the old template or the new one whole.
    * - TXSTATE_WRITE while its stream runs
-     - The write waits for a frame between its read and write-back, and
-       later frames see the new value.
+     - The write uses a cycle that no frame reads or writes back in. A frame
+       between its read and write-back at that moment keeps the sequence it
+       read, its write-back is cancelled, and every later frame sees the
+       new value. The write never waits for the stream to pause.
    * - TXSTATE_READ while its stream runs
      - Returns the record before or after a frame that is between its read
        and write-back (order free).
    * - RXSTATE_WRITE during events of its stream
      - The write waits for an update in flight, and later events
-       apply to the new record.
+       apply to the new record. With receive events alone it completes
+       within 12 ``core_clk`` cycles. It never passes a queued lost event
+       of its own stream, so while that stream's entries keep expiring and
+       other streams' events take the free cycles, it can wait longer.
+       This wait has no bound yet and is listed as open.
    * - RXSTATE_READ during events of its stream
      - Returns the record after all events issued before the read.
    * - Counter write (settings 9 to 12) in a cycle where the counter counts

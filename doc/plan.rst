@@ -127,16 +127,20 @@ also while older frames are still going out, and its frame never appears on
 ring order, so the credit of a dropped slot returns only after the credit of
 every older slot.
 
-An accepted slot at the head starts in cycle H0, where ``tod_time`` is taken
-as its timestamp. In H1 the tag CRC-16 and the timestamp's share of the UDP
-checksum are computed and registered, and the first beat is loaded. The
-first beat is presented in H2, two cycles after the timestamp, and the final
-UDP checksum is added as the beat that carries it is loaded. The two-cycle
-gap is fixed, which keeps queueing inside the block out of the measured
-latency. While the previous frame's last beat is held by ``tready``, the
-timestamp is taken again every cycle, so it stays two cycles ahead of the
-first beat, and only back-pressure on the first beat itself lengthens the
-gap. The next head starts in the cycle the previous frame's last beat is
+An accepted slot at the head starts in cycle H0, where ``tod_time`` is
+sampled. In H1 the sample becomes the timestamp, the tag CRC-16 and the
+timestamp's share of the UDP checksum are computed and registered, and the
+first beat is loaded. The first beat is presented in H2, and the final UDP
+checksum is added as the beat that carries it is loaded. Until the first
+beat is accepted, ``tod_time`` is sampled again in every cycle and the
+timestamp, CRC-16 and checksum share follow it one cycle behind. They freeze
+in the cycle before the first beat is accepted, so the timestamp is always
+``tod_time`` of the cycle two before that acceptance, whether the wait was
+for the previous frame's last beat or for ``tready`` on the first beat. This
+works because all three fields travel in beat 1 or later. Queueing inside
+the block and back-pressure on the first beat therefore stay out of the
+measured latency, and an RTL assertion holds the two-cycle distance. The
+next head starts in the cycle the previous frame's last beat is
 loaded, so frames leave back to back with no idle cycle between them. Within
 a frame ``tvalid`` stays high from the first beat to the last, and
 ``tready`` only pauses the beats. The slot is released when its last beat is
@@ -144,7 +148,8 @@ accepted.
 
 The builder works beside the checksum stages from the same registered
 template. In G2 it maps the header (4 to 6 or 6 to 4) and registers the
-compare record and the insert time. In G3 it computes the CRC-32 digest (a
+compare record, and takes the insert time from the age counter (its value of
+G2, see below). In G3 it computes the CRC-32 digest (a
 416-bit XOR tree, which fits in one stage) and the ``WAYS`` hashes and
 registers the entry, and ``insert_valid`` is high in G4. Because a frame
 leaves only after its insert result, a returning frame always finds its
@@ -237,8 +242,9 @@ Aging
    cycle with no lookup and no waiting insert when aging is enabled, the
    lost-event queue has room for ``WAYS`` more events and no other check is
    in flight (from its read until its lost events have been passed on). The
-   aging time is ``tod_time[TIME_SHIFT +: 24]`` registered, so it lags
-   ``tod_time`` by one cycle, and the lower bound of the window of fresh
+   aging time ``age_time`` is ``age_counter[TIME_SHIFT +: 24]``, registered
+   in the generator, which owns the counter because it sees the transmit
+   stall. It lags the counter by one cycle, and the lower bound of the window of fresh
    entries, the time less ``AGING_TIMEOUT``, is formed in the read cycle one
    byte at a time. In the next cycle each way's insert time is compared with
    the time and the bound byte by byte and the flags are registered. Two
@@ -283,7 +289,10 @@ The low difference and both high differences, with and without a borrow,
 are registered with the hashes in cycle 2, and the borrow picks one in
 cycle 3. Because the checksum verdict is known only after ``tlast``, the
 lookup result waits, one frame deep, and the frame's statistics event is
-issued once both the result and the verdict are in.
+issued once both the result and the verdict are in. ``tuser`` on the last
+beat plays no part in the parse, the tag check or the verdict. It travels
+with the frame end as a MAC error flag on the event, and the statistics
+unit then counts only the MAC error (word 11 of the record).
 
 ``rx_axis_tready`` is registered and is computed from the state that the
 port will have in the next cycle. It drops only for a beat that would be a
@@ -412,7 +421,7 @@ Table entry
    * - 87:56
      - Digest
    * - 55:32
-     - Insert time, ``tod_time[TIME_SHIFT +: 24]`` when the builder forms the entry
+     - Insert time, ``age_counter[TIME_SHIFT +: 24]`` when the builder forms the entry
    * - 31:2
      - Zero
    * - 1:0
@@ -505,8 +514,9 @@ reset acts only while its clock runs.
        stream enables return to their reset values, pipelines, counters,
        the lost queue and the output buffer clear, and generation stops.
        SRAM contents survive. ``tx_axis_tvalid`` and ``rx_axis_tready`` are
-       low during the reset, so a frame on the wire is cut short. Afterwards
-       the receive port drops beats up to and including the next ``tlast``.
+       low during the reset, so a frame on the wire is cut short. The MAC
+       resets both of its paths with ``core_rst_n``, so the first beat
+       received after the reset starts a frame and is parsed as one.
        Operations cut by the reset give no done, result or lost pulse.
    * - Ctl alone
      - The AXI4-Lite slave, STATUS error flag, staging and snapshot words
@@ -529,8 +539,17 @@ period of 1,882 ps and waveform {0 941}.
 
 One ``core_clk`` tree is built from the pin, with the SRAM clock pins on the
 register tree so that a macro and the flops beside it see the same latency.
-The small ``ctl_clk`` tree is delayed at its root so that its register
-latency lies within 30 ps of the mean ``core_clk`` register latency. Clock
+Left to itself, the tree builder puts the SRAMs on a macro tree of their own
+and clocks them well ahead of their flops, so the flow takes their clock
+pins off the net before the tree is built. Afterwards each SRAM gets a
+``BUFx12`` beside its clock pin, fed from the net that drives the nearest
+register leaf buffer, which gives it about the latency of that leaf. The
+tree is built of ``BUFx12`` with clock wires estimated on M5. The small
+``ctl_clk`` tree comes out shallower, so buffers are added at its root until
+its mean register latency lies within 10 ps of the ``core_clk`` mean at the
+slow corner, well inside the 30 ps that the crossings allow. The constraints
+are then read again, so that the port budgets count from the mean arrival of
+the built tree, and setup and hold are repaired at both corners. Clock
 gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.
@@ -730,6 +749,14 @@ In ``func`` the scan ports, held static by case analysis, take 470 ps, and
 the asynchronous reset inputs are bounded by a 941 ps maximum delay to their
 synchronizers. In ``shift`` all ports take 4 ns.
 
+The flow itself runs one constraint set with ``scan_en`` left free, so that
+placement, repair and hold fixing also see the shift paths. There
+``scan_en`` would otherwise have to reach every scan flop and clock gate
+within one ``core_clk`` cycle, which no test needs. We give its fan-out six
+``core_clk`` (three ``ctl_clk``) cycles for setup, with hold kept at the
+launch edge. Sign-off never sees this exception, because its ``func`` mode
+holds ``scan_en`` at 0 and its ``shift`` mode times it at 10 ns.
+
 SRAM views
 ----------
 
@@ -814,21 +841,33 @@ receiver does not count as loss.
 Aging timeout
 -------------
 
-An entry must not be aged while its frame can still come back. The supported
-loop is 0.47 us, and at full rate three ways cannot hold a loop longer than
-2.6 us, so the default timeout is set above both. ``AGING_TIMEOUT`` resets to
-4,096 insert-time units, which is 4.1 us with ``tod_time`` in ns and
-``TIME_SHIFT`` at 0, more than eight times the supported loop.
+An entry must not be aged while its frame can still come back. An entry is
+written before its frame leaves the output buffer, so its age includes the
+frame's wait there. Age is therefore counted by a 40-bit age counter that
+advances in every ``core_clk`` cycle except those in which the transmit port
+is stalled (``tx_axis_tvalid`` = 1 and ``tx_axis_tready`` = 0). However long
+the MAC holds the stream back, buffered frames do not age. Without a stall,
+the worst wait is a full buffer of the longest frames, five slots of 288
+beats, or 1,440 cycles (1.36 us). The supported loop is 496 cycles, and at
+full rate three ways cannot hold a loop longer than 2,304 cycles, so the
+default timeout is set above both sums. ``AGING_TIMEOUT`` resets to 4,096
+age-counter cycles (3.85 us without stalls) with ``TIME_SHIFT`` at 0, more
+than twice the worst wait plus the supported loop.
+
+A stall also stops aging for entries whose frames are already in the loop,
+so a frame lost during a long stall is counted lost later by the length of
+the stall.
 
 A check needs a table cycle that no lookup or insert uses and comes at most
 once in three cycles, so a sweep of the 256 indices takes at least
-256 x 3 x 0.941 ns, about 0.72 us. A check that expires entries holds the
+256 x 3 x 0.941 ns, about 0.72 us (768 cycles). A check that expires entries holds the
 next one back by one more cycle. Under heavy loss at full rate the checks
 therefore fall to one in six cycles and a sweep takes up to about 1.45 us,
 longer still while the lost queue is full. An entry whose frame is lost is
-counted between 4.1 and 4.8 us after its insert, or up to about 5.6 us under
-heavy loss. The 24-bit insert time wraps after 2^24 units (16.8 ms at ns
-units), far beyond one sweep. A lost frame's entry holds its slot until it
+counted between 4,096 and about 4,870 age-counter cycles after its insert
+(3.85 to 4.6 us without stalls), or up to about 5,640 cycles under heavy
+loss. The 24-bit insert time wraps after 2^24 cycles (15.8 ms), far beyond
+one sweep. A lost frame's entry holds its slot until it
 is aged, so heavy loss at full rate raises the refusals. For longer loops at
 lower rates, software raises ``AGING_TIMEOUT`` or ``TIME_SHIFT``.
 
@@ -921,10 +960,10 @@ row without a result names the run still to be made.
      - at least 0
      - to be measured
      - not yet run
-   * - Cycles from the transmit timestamp to the first beat
+   * - Cycles from the transmit timestamp to the acceptance of the first beat
      - fixed
-     - 2
-     - ``test=pressure``
+     - 2 in every frame, with and without stalls
+     - timestamp assertion of the testbench's transmit model, every run
    * - Total power (mW)
      - about 110 (estimate)
      - to be measured

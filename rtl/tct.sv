@@ -100,6 +100,9 @@ module tct #(
     logic [4:0]   time_shift;
     logic         aging_enable;
 
+    // age of table entries
+    logic [23:0]  age_time;
+
     // global event pulses
     logic         count_bad_tag;
     logic         count_discard;
@@ -145,6 +148,7 @@ module tct #(
     logic         event_hit;
     logic         event_match;
     logic         event_checksum_ok;
+    logic         event_mac_error;
     logic [31:0]  event_latency;
 
     tct_ctl #(
@@ -225,6 +229,8 @@ module tct #(
         .scan_en         (scan_en),
         .tod_time        (tod_time),
         .signature       (signature),
+        .time_shift      (time_shift),
+        .age_time        (age_time),
         .issue_valid     (issue_valid),
         .issue_stream    (issue_stream),
         .slot_release    (slot_release),
@@ -257,10 +263,9 @@ module tct #(
         .clk            (core_clk),
         .reset          (core_reset),
         .scan_en        (scan_en),
-        .tod_time       (tod_time),
+        .age_time       (age_time),
         .prefix         (prefix),
         .prefix_code    (prefix_code),
-        .time_shift     (time_shift),
         .frame_valid    (frame_valid),
         .frame_stream   (frame_stream),
         .frame_sequence (frame_sequence),
@@ -276,8 +281,7 @@ module tct #(
         .clk             (core_clk),
         .reset           (core_reset),
         .scan_en         (scan_en),
-        .tod_time        (tod_time),
-        .time_shift      (time_shift),
+        .age_time        (age_time),
         .aging_timeout   (aging_timeout),
         .aging_enable    (aging_enable),
         .insert_valid    (insert_valid),
@@ -326,6 +330,7 @@ module tct #(
         .event_hit         (event_hit),
         .event_match       (event_match),
         .event_checksum_ok (event_checksum_ok),
+        .event_mac_error   (event_mac_error),
         .event_latency     (event_latency),
         .count_bad_tag     (count_bad_tag),
         .count_discard     (count_discard)
@@ -343,6 +348,7 @@ module tct #(
         .event_hit         (event_hit),
         .event_match       (event_match),
         .event_checksum_ok (event_checksum_ok),
+        .event_mac_error   (event_mac_error),
         .event_latency     (event_latency),
         .lost_room         (lost_room),
         .lost_valid        (lost_valid),

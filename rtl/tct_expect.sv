@@ -8,10 +8,9 @@ module tct_expect #(
     input  logic              clk,
     input  logic              reset,
     input  logic              scan_en,
-    input  logic [39:0]       tod_time,
+    input  logic [23:0]       age_time,
     input  logic [95:0]       prefix,
     input  logic [2:0]        prefix_code,
-    input  logic [4:0]        time_shift,
 
     input  logic              frame_valid,
     input  logic [7:0]        frame_stream,
@@ -122,7 +121,6 @@ module tct_expect #(
     logic [7:0]   stream_held;
     logic [31:0]  sequence_held;
     logic [1:0]   spare_held;
-    logic [39:0]  time_held;
 
     tct_clock_gate u_record_gate (
         .clk         (clk),
@@ -136,7 +134,6 @@ module tct_expect #(
         stream_held   <= frame_stream;
         sequence_held <= frame_sequence;
         spare_held    <= frame_template[1:0];
-        time_held     <= tod_time;
     end
 
     always_ff @(posedge clk) begin
@@ -152,7 +149,6 @@ module tct_expect #(
     // digest and hashes
     logic [31:0]        digest;
     logic [WAYS*8-1:0]  hash;
-    logic [39:0]        time_shifted;
     logic               entry_clk;
 
     tct_crc32 #(
@@ -171,8 +167,6 @@ module tct_expect #(
         .hash            (hash)
     );
 
-    assign time_shifted = time_held >> time_shift;
-
     tct_clock_gate u_entry_gate (
         .clk         (clk),
         .enable      (record_valid),
@@ -182,7 +176,7 @@ module tct_expect #(
 
     always_ff @(posedge entry_clk) begin
         insert_hash  <= hash;
-        insert_entry <= {stream_held, sequence_held, digest, time_shifted[23:0], 30'd0, spare_held};
+        insert_entry <= {stream_held, sequence_held, digest, age_time, 30'd0, spare_held};
     end
 
 endmodule

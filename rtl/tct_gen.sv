@@ -1,10 +1,9 @@
 // The generator reads a stream's template and transmit state, queues the frame and sends it.
 // An issued frame reads all five macros in G0, registers the template for the builder in G1, writes
 // the transmit state back in G2, and sums the fixed part of its UDP checksum over G2 to G4 into an
-// output-buffer slot. Slots leave in order once the table has answered their insert. At the head,
-// tod_time is taken as the timestamp, the tag CRC-16 and the checksum are completed in the next cycle,
-// and the beats follow back to back, two cycles after the timestamp, with the zero fill made here. The
-// next head starts while the last beat of a frame is loaded, so the next frame follows without a gap.
+// output-buffer slot. Slots leave in order once the table has answered their insert, and the tag
+// carries tod_time from two cycles before the first beat is accepted. The unit also keeps the age
+// counter that times the table's entries.
 module tct_gen #(
     parameter int NSLOTS = 5
 ) (
@@ -13,6 +12,8 @@ module tct_gen #(
     input  logic         scan_en,
     input  logic [39:0]  tod_time,
     input  logic [31:0]  signature,
+    input  logic [4:0]   time_shift,
+    output logic [23:0]  age_time,
 
     input  logic         issue_valid,
     input  logic [7:0]   issue_stream,
@@ -375,8 +376,6 @@ module tct_gen #(
 
     // head of the buffer
     logic        head_clk;
-    logic        time_clk;
-    logic [39:0] timestamp;
 
     tct_clock_gate u_head_gate (
         .clk         (clk),
@@ -409,25 +408,36 @@ module tct_gen #(
         end
     end
 
-    // While the first beat waits behind a stalled last beat, tod_time is taken again every cycle,
-    // so the timestamp stays two cycles ahead of the first beat's tvalid. Only back-pressure on the
-    // first beat itself stretches the lead to its acceptance.
-    tct_clock_gate u_time_gate (
+    // timestamp
+    // The cycle in which the first beat is accepted is only known when it comes. Until then we
+    // sample tod_time and work out its CRC and checksum share every cycle, and the beats take the
+    // sample from two cycles back with its results. These freeze at the acceptance, because the
+    // beats after the first still carry them.
+    logic        first_waiting;
+    logic        stamp_open;
+    logic        sample_clk;
+    logic        stamp_clk;
+    logic [39:0] time_sample;
+    logic [39:0] timestamp;
+
+    assign first_waiting = out_valid & out_first & ~tx_axis_tready;
+    assign stamp_open    = head_stage | first_waiting;
+
+    tct_clock_gate u_sample_gate (
         .clk         (clk),
-        .enable      (head_start | (head_stage & ~load_ready)),
+        .enable      (head_start | stamp_open),
         .test_enable (scan_en),
-        .gated_clk   (time_clk)
+        .gated_clk   (sample_clk)
     );
 
-    always_ff @(posedge time_clk) begin
-        timestamp <= tod_time;
+    always_ff @(posedge sample_clk) begin
+        time_sample <= tod_time;
     end
 
     logic [15:0] tag_crc;
     logic [15:0] time_sum;
     logic [15:0] time_high;
     logic [15:0] time_low;
-    logic        tag_clk;
     logic [15:0] tag_crc_held;
     logic [15:0] time_sum_held;
 
@@ -435,22 +445,23 @@ module tct_gen #(
         .WIDTH (112)
     ) u_tag_crc (
         .crc_in  (16'hFFFF),
-        .data    ({current_tag, timestamp}),
+        .data    ({current_tag, time_sample}),
         .crc_out (tag_crc)
     );
 
-    assign time_high = ones_add(current_partial, {8'd0, timestamp[39:32]});
-    assign time_low  = ones_add(timestamp[31:16], timestamp[15:0]);
+    assign time_high = ones_add(current_partial, {8'd0, time_sample[39:32]});
+    assign time_low  = ones_add(time_sample[31:16], time_sample[15:0]);
     assign time_sum  = ones_add(time_high, time_low);
 
-    tct_clock_gate u_tag_gate (
+    tct_clock_gate u_stamp_gate (
         .clk         (clk),
-        .enable      (head_stage),
+        .enable      (stamp_open),
         .test_enable (scan_en),
-        .gated_clk   (tag_clk)
+        .gated_clk   (stamp_clk)
     );
 
-    always_ff @(posedge tag_clk) begin
+    always_ff @(posedge stamp_clk) begin
+        timestamp     <= time_sample;
         tag_crc_held  <= tag_crc;
         time_sum_held <= time_sum;
     end
@@ -515,17 +526,18 @@ module tct_gen #(
 
     logic out_clk;
 
+    // The gate also opens in reset, so that tlast and tkeep leave reset known
     tct_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (load_beat),
+        .enable      (load_beat | reset),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
         tx_axis_tdata <= to_lanes(beat_bytes);
-        tx_axis_tlast <= beat_last;
-        tx_axis_tkeep <= beat_last ? ~(32'hFFFF_FFFE << current_last[4:0]) : '1;
+        tx_axis_tlast <= beat_last & ~reset;
+        tx_axis_tkeep <= beat_last && !reset ? ~(32'hFFFF_FFFE << current_last[4:0]) : '1;
         out_first     <= head_stage;
     end
 
@@ -566,6 +578,44 @@ module tct_gen #(
         end
     end
 
+    // age counter
+    // It stops in the cycles where tvalid waits for tready, so that a stalled port does not age
+    // the table's entries. Those are the cycles where load_ready is low. Each byte steps when the
+    // bytes below it are all ones, and a flop per byte keeps that flag. Synthesis otherwise builds
+    // one 40-bit carry chain behind tready, which does not fit in a cycle.
+    logic [39:0] age_counter;
+    logic [3:0]  age_byte_ones;
+    logic [4:0]  age_byte_step;
+
+    assign age_byte_step[0] = load_ready;
+
+    for (genvar part = 0; part < 5; part++) begin : g_age_byte
+        if (part > 0) begin : g_carry
+            assign age_byte_step[part] = age_byte_step[part-1] & age_byte_ones[part-1];
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset)
+                age_counter[8*part +: 8] <= '0;
+            else if (age_byte_step[part])
+                age_counter[8*part +: 8] <= age_counter[8*part +: 8] + 8'd1;
+        end
+
+        if (part < 4) begin : g_ones
+            always_ff @(posedge clk) begin
+                if (reset)
+                    age_byte_ones[part] <= 1'b0;
+                else if (age_byte_step[part])
+                    age_byte_ones[part] <= age_counter[8*part +: 8] == 8'hFE;
+            end
+        end
+    end
+
+    // shifted for the table and the builder
+    always_ff @(posedge clk) begin
+        age_time <= 24'(age_counter >> time_shift);
+    end
+
     // We mask the valid flop with reset, because the flop only clears at the next edge and the
     // port must be low from the first cycle of a core reset.
     assign tx_axis_tvalid = out_valid & ~reset;
@@ -582,5 +632,8 @@ module tct_gen #(
 
     head_after_last_load: assert property (@(posedge clk) disable iff (reset)
         head_start |=> head_stage && !out_more);
+
+    stamp_two_before_accept: assert property (@(posedge clk) disable iff (reset)
+        out_accept && out_first |-> timestamp == $past(tod_time, 2));
 
 endmodule

@@ -33,6 +33,7 @@ module tct_rx #(
     output logic              event_hit,
     output logic              event_match,
     output logic              event_checksum_ok,
+    output logic              event_mac_error,
     output logic [31:0]       event_latency,
     output logic              count_bad_tag,
     output logic              count_discard
@@ -44,7 +45,6 @@ module tct_rx #(
 
     // port
     logic        accept;
-    logic        discarding;
     logic [1:0]  beat_count;
     logic        tag_next;
     logic        tag_one_ago;
@@ -54,7 +54,6 @@ module tct_rx #(
     logic        time_clk;
 
     // port state of the next cycle
-    logic        discarding_next;
     logic [1:0]  beat_count_next;
     logic        port_ipv4_next;
     logic        port_ipv6_next;
@@ -178,9 +177,11 @@ module tct_rx #(
     logic         close_valid;
     logic         close_checks_ok;
     logic         close_udp_unchecked;
+    logic         close_mac_error;
     logic         final_valid;
     logic         final_checks_ok;
     logic         final_udp_unchecked;
+    logic         final_mac_error;
 
     // event
     logic         pending_clk;
@@ -192,6 +193,7 @@ module tct_rx #(
     logic         wait_match;
     logic         verdict_ready;
     logic         verdict_ok;
+    logic         verdict_mac_error;
     logic         fire;
     logic         event_clk;
 
@@ -235,14 +237,13 @@ module tct_rx #(
     // A tag beat is beat 1 of an IPv4 frame and beat 2 of an IPv6 frame. The EtherType is
     // taken at the port when beat 0 is accepted, and tready is registered from the state
     // that the port will have in the next cycle.
-    assign tag_next = ~discarding & (((beat_count == 2'd1) & port_ipv4) | ((beat_count == 2'd2) & port_ipv6));
+    assign tag_next = ((beat_count == 2'd1) & port_ipv4) | ((beat_count == 2'd2) & port_ipv6);
 
     assign rx_axis_tready = ~reset & ready;
     assign accept         = rx_axis_tvalid & rx_axis_tready;
     assign port_ethertype = {rx_axis_tdata[103:96], rx_axis_tdata[111:104]};
 
     always_comb begin
-        discarding_next = discarding & ~(accept & rx_axis_tlast);
         beat_count_next = beat_count;
         if (accept) begin
             if (rx_axis_tlast)
@@ -258,18 +259,15 @@ module tct_rx #(
         end
     end
 
-    assign tag_next_next   = ~discarding_next & (((beat_count_next == 2'd1) & port_ipv4_next)
-                                               | ((beat_count_next == 2'd2) & port_ipv6_next));
+    assign tag_next_next   = ((beat_count_next == 2'd1) & port_ipv4_next) | ((beat_count_next == 2'd2) & port_ipv6_next);
     assign tag_recent_next = (accept & tag_next) | tag_one_ago;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            discarding  <= 1'b1;
             beat_count  <= 2'd0;
             tag_one_ago <= 1'b0;
             ready       <= 1'b1;
         end else begin
-            discarding  <= discarding_next;
             beat_count  <= beat_count_next;
             tag_one_ago <= accept & tag_next;
             ready       <= ~(tag_next_next & tag_recent_next);
@@ -296,7 +294,7 @@ module tct_rx #(
             first    <= 1'b1;
             second   <= 1'b0;
         end else begin
-            in_valid <= accept & ~discarding;
+            in_valid <= accept;
             in_tag   <= accept & tag_next;
             if (accept) begin
                 first  <= beat_count == 2'd0;
@@ -548,7 +546,7 @@ module tct_rx #(
     assign tag_good_ipv6  = (tag_ipv6[127:96] == signature) & (tag_crc_ipv6 == tag_ipv6[15:0]);
     assign tag_good       = port_ipv4 ? tag_good_ipv4 : tag_good_ipv6;
     assign tag_complete   = ~in_last | (port_ipv4 ? in_keep[25] : in_keep[13]);
-    assign tag_checked    = in_valid & in_tag & frame_parse_ok & tag_complete & ~(in_last & in_user);
+    assign tag_checked    = in_valid & in_tag & frame_parse_ok & tag_complete;
     assign lookup_request = tag_checked & tag_good;
 
     tct_clock_gate u_tag_gate (
@@ -646,10 +644,10 @@ module tct_rx #(
     assign frame_end         = in_valid & in_last;
     assign end_looked_before = ~first & frame_looked_up;
     assign end_looked_up     = end_looked_before | (~first & lookup_request);
-    assign end_discard       = ~parse_ok | first | ~(frame_tag_seen | in_tag) | (in_tag & ~tag_complete) | in_user;
+    assign end_discard       = ~parse_ok | first | ~(frame_tag_seen | in_tag) | (in_tag & ~tag_complete);
 
     assign long_enough       = ends_here & ~|(below_end & ~in_keep);
-    assign end_checks_ok     = (second ? beat_checks_ok : frame_checks_ok) & long_enough & ~in_user;
+    assign end_checks_ok     = (second ? beat_checks_ok : frame_checks_ok) & long_enough;
     assign end_udp_unchecked = second ? beat_udp_unchecked : frame_udp_unchecked;
 
     always_ff @(posedge clk) begin
@@ -666,11 +664,15 @@ module tct_rx #(
         end
     end
 
+    // A looked-up frame whose last beat has tuser set still gives its event, flagged as a
+    // MAC error, so that a hit removes its entry and the frame is never counted lost.
     always_ff @(posedge clk) begin
         close_checks_ok     <= end_checks_ok;
         close_udp_unchecked <= end_udp_unchecked;
+        close_mac_error     <= in_user;
         final_checks_ok     <= close_checks_ok;
         final_udp_unchecked <= close_udp_unchecked;
+        final_mac_error     <= close_mac_error;
     end
 
     // The UDP rows are complete one cycle after the last beat's second stage.
@@ -702,8 +704,10 @@ module tct_rx #(
             wait_hit   <= result_hit;
             wait_match <= result_match;
         end
-        if (final_valid)
-            verdict_ok <= final_checks_ok & udp_sum_ok;
+        if (final_valid) begin
+            verdict_ok        <= final_checks_ok & udp_sum_ok;
+            verdict_mac_error <= final_mac_error;
+        end
     end
 
     tct_clock_gate u_event_gate (
@@ -720,6 +724,7 @@ module tct_rx #(
         event_hit         <= waiting ? wait_hit : result_hit;
         event_match       <= waiting ? wait_match : result_match;
         event_checksum_ok <= verdict_ok;
+        event_mac_error   <= verdict_mac_error;
     end
 
     // lookup_request is high in the cycle after the tag beat of a looked-up frame was

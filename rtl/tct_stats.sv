@@ -18,6 +18,7 @@ module tct_stats #(
     input  logic              event_hit,
     input  logic              event_match,
     input  logic              event_checksum_ok,
+    input  logic              event_mac_error,
     input  logic [31:0]       event_latency,
     output logic              lost_room,
     input  logic [WAYS-1:0]   lost_valid,
@@ -46,11 +47,11 @@ module tct_stats #(
     localparam int SUM_HIGH  = 8;
     localparam int SUM_LOW   = 9;
     localparam int HIGHEST   = 10;
-    localparam int RECEIVED  = 11;
+    localparam int MAC_ERROR = 11;
 
     localparam logic [11:0] COUNTERS = (12'd1 << GOOD) | (12'd1 << LOST) | (12'd1 << REORDERED)
                                      | (12'd1 << DUPLICATE) | (12'd1 << MISMATCH) | (12'd1 << CHECKSUM)
-                                     | (12'd1 << SUM_HIGH) | (12'd1 << RECEIVED);
+                                     | (12'd1 << SUM_HIGH) | (12'd1 << MAC_ERROR);
 
     // lost queue
     logic                  lost_clk;
@@ -232,11 +233,13 @@ module tct_stats #(
     end
 
     // counters to increment
+    // A MAC-error event only counts itself, hit or miss, and takes no latency or sequence.
     always_comb begin
         count_select = '0;
         if (issue_receive) begin
-            count_select[RECEIVED] = 1'b1;
-            if (!event_hit)
+            if (event_mac_error)
+                count_select[MAC_ERROR] = 1'b1;
+            else if (!event_hit)
                 count_select[DUPLICATE] = 1'b1;
             else if (!event_checksum_ok)
                 count_select[CHECKSUM] = 1'b1;
@@ -263,7 +266,7 @@ module tct_stats #(
         operation_stream   <= sram_address;
         operation_sequence <= event_sequence;
         operation_latency  <= event_latency;
-        operation_hit      <= event_hit;
+        operation_hit      <= event_hit & ~event_mac_error;
         operation_count    <= count_select;
     end
 

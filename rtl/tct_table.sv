@@ -10,8 +10,7 @@ module tct_table #(
     input  logic              clk,
     input  logic              reset,
     input  logic              scan_en,
-    input  logic [39:0]       tod_time,
-    input  logic [4:0]        time_shift,
+    input  logic [23:0]       age_time,
     input  logic [23:0]       aging_timeout,
     input  logic              aging_enable,
     input  logic              insert_valid,
@@ -48,9 +47,6 @@ module tct_table #(
     logic              aging_start;
     logic [7:0]        aging_pointer;
     logic [WAYS*8-1:0] read_slot;
-    logic [16:0]       shift_select;
-    logic [23:0]       shifted_time;
-    logic [23:0]       now_time;
     logic [8:0]        limit_byte [3];
     logic [8:0]        limit_byte_borrowed [1:2];
 
@@ -134,32 +130,17 @@ module tct_table #(
             aging_pointer <= aging_pointer + 8'd1;
     end
 
-    // The aging time lags tod_time by one cycle. The shift is an AND-OR select
-    // so that the late tod_time passes few gates. TIME_SHIFT never exceeds 16.
-    for (genvar amount = 0; amount <= 16; amount++) begin : g_shift
-        assign shift_select[amount] = time_shift == 5'(amount);
-    end
-
-    always_comb begin
-        shifted_time = '0;
-        for (int amount = 0; amount <= 16; amount++)
-            shifted_time = shifted_time | ({24{shift_select[amount]}} & tod_time[amount +: 24]);
-    end
-
-    always_ff @(posedge clk) begin
-        now_time <= shifted_time;
-    end
-
-    // The lower bound of the fresh window is now_time - aging_timeout. Each
+    // age_time comes from a register in the generator, one cycle behind the age counter.
+    // The lower bound of the fresh window is age_time - aging_timeout. Each
     // byte is subtracted with and without a borrow in, and the borrows select
     // the bytes after the register, because synthesis turns a 24-bit
     // difference into a ripple chain that does not fit here.
     for (genvar part = 0; part < 3; part++) begin : g_limit
-        assign limit_byte[part] = {1'b0, now_time[8*part +: 8]} - {1'b0, aging_timeout[8*part +: 8]};
+        assign limit_byte[part] = {1'b0, age_time[8*part +: 8]} - {1'b0, aging_timeout[8*part +: 8]};
     end
 
     for (genvar part = 1; part < 3; part++) begin : g_limit_borrowed
-        assign limit_byte_borrowed[part] = {1'b0, now_time[8*part +: 8]} + {1'b1, ~aging_timeout[8*part +: 8]};
+        assign limit_byte_borrowed[part] = {1'b0, age_time[8*part +: 8]} + {1'b1, ~aging_timeout[8*part +: 8]};
     end
 
     // read cycle
@@ -176,7 +157,7 @@ module tct_table #(
         compare_slot           <= read_slot;
         compare_stream         <= lookup_stream;
         compare_sequence       <= lookup_sequence;
-        compare_now            <= now_time;
+        compare_now            <= age_time;
         compare_limit_byte     <= limit_byte;
         compare_limit_borrowed <= limit_byte_borrowed;
     end
