@@ -29,8 +29,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 orfs_value = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: ci synth floorplan global-place place cts flow-logs flow-logs-bad check-layout check-layout-bad \
-	signoff-function signoff-early flow-clean
+.PHONY: ci synth floorplan global-place place cts route finish signoff power-sources flow-logs flow-logs-bad check-layout check-layout-bad \
+	signoff-function signoff-early flow-clean views check-targets check-targets-bad \
+	scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
 
 # CI judges structure, not slack, so its placement runs without the timing and
 # routability passes, which take most of the time at this size
@@ -57,6 +58,26 @@ place:
 cts:
 	$(ORFS) cts
 
+route:
+	$(ORFS) route
+
+# final database, GDS and the flow's own reports
+finish:
+	$(ORFS) finish
+
+# the committed copy of the bump feed points that the power grid script writes
+power-sources:
+	cp $(RESULTS)/power_sources.toml signoff/tct.power.toml
+
+# Everything from a clean checkout to GDS, then sign-off and the project's own checks.
+# The own checks all run, and make fails at the end if any of them failed.
+OWN_CHECKS = views check-targets check-targets-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+
+signoff: finish
+	cmp $(RESULTS)/power_sources.toml signoff/tct.power.toml
+	signoff run signoff/tct.toml -D work=$(FLOW_WORK)
+	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
@@ -81,7 +102,7 @@ flow-logs-bad:
 
 # sign-off checks
 signoff-function:
-	signoff run signoff/tct.toml --only lock,design,bench,mutants --out $(CI_WORK)/function
+	signoff run signoff/tct.toml --only lock,design,bench,mutants,coverage --out $(CI_WORK)/function
 
 signoff-early:
 	signoff run signoff/tct.toml --early $(PLACED) --out $(CI_WORK)/early
@@ -107,3 +128,78 @@ check-layout-bad:
 # any flow target, for example 'make orfs-do-3_3_place_gp'
 orfs-%:
 	$(ORFS) $*
+
+# hand-off views of a final database
+VIEWS ?= $(ROOT)/build/views
+VIEWS_DB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS_WORK = $(VIEWS)/gds
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS) \
+	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) RCX_RULES=$(call orfs_value,RCX_RULES)
+
+views:
+	@mkdir -p $(VIEWS) $(VIEWS_GDS_WORK)/results/asap7/tct/base $(VIEWS_GDS_WORK)/logs/asap7/tct/base
+	$(VIEWS_ENV) VIEWS_STEP=layout $(OPENROAD) scripts/views.tcl
+	$(VIEWS_ENV) VIEWS_STEP=slow VIEWS_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(OPENROAD) scripts/views.tcl
+	$(VIEWS_ENV) VIEWS_STEP=fast VIEWS_LIBS="$(call orfs_value,FAST_LIB_FILES)" $(OPENROAD) scripts/views.tcl
+	$(VIEWS_ENV) VIEWS_STEP=shift VIEWS_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(OPENROAD) scripts/views.tcl
+	mv $(VIEWS)/tct.def $(VIEWS_GDS_WORK)/results/asap7/tct/base/6_final.def
+	$(ORFS) WORK_HOME=$(VIEWS_GDS_WORK) do-klayout_tech do-klayout do-gds-merged
+	cp $(VIEWS_GDS_WORK)/results/asap7/tct/base/6_1_merged.gds $(VIEWS)/tct.gds
+
+# targets of the final layout that sign-off does not measure, and a layout that must fail them
+TARGETS_DB ?= $(RESULTS)/6_final.odb
+TARGETS_SPEF ?= $(wildcard $(dir $(TARGETS_DB))6_final.spef)
+TARGETS_CASES = $(CI_WORK)/cases
+TARGETS_ENV = CHECK_FLOORPLAN=$(dir $(TARGETS_DB))2_floorplan.odb CHECK_SDC=constraints/tct_func.sdc \
+	CHECK_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" CHECK_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
+	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR)
+
+check-targets:
+	$(TARGETS_ENV) CHECK_FINAL=$(TARGETS_DB) CHECK_SPEF="$(TARGETS_SPEF)" CHECK_PIN_DOC=doc/integration.rst \
+		CHECK_PIN_ORDER=$(VIEWS)/tct_pins.txt $(OPENROAD) scripts/check_targets.tcl
+
+check-targets-bad:
+	@mkdir -p $(TARGETS_CASES)
+	VIEWS_DB=$(TARGETS_DB) VIEWS_OUT=$(TARGETS_CASES) VIEWS_STEP=layout $(OPENROAD) scripts/views.tcl
+	CASE_INPUT=$(TARGETS_DB) CASE_OUTPUT=$(TARGETS_CASES)/targets_bad.odb $(OPENROAD) tests/cases/targets_bad.tcl
+	@if $(TARGETS_ENV) CHECK_FINAL=$(TARGETS_CASES)/targets_bad.odb CHECK_PIN_DOC=tests/cases/integration_bad.rst \
+		CHECK_PIN_ORDER=$(TARGETS_CASES)/tct_pins.txt $(OPENROAD) scripts/check_targets.tcl \
+		> $(TARGETS_CASES)/targets_bad.log 2>&1; then \
+		echo "check_targets passed a bad layout"; exit 1; fi
+	@for fault in 'SLVT cells are' 'cross the centre line of a reserved M7 track' 'of a reserved M7 track.s centre' \
+		'follows bit 4 of tx_axis_tdata' 'along the north edge is core_clk, the documentation gives tod_time' \
+		'scan_en on the west edge' 'in the pin order file' 'mean register latency is'; do \
+		grep -q "$$fault" $(TARGETS_CASES)/targets_bad.log || { echo "not reported: $$fault"; exit 1; }; done
+	@echo "check_targets rejects the bad layout"
+
+# scan shift simulation through every chain, and two broken chains that must fail it
+SCAN_ODB ?= $(PLACED)
+SCAN_WORK = $(CI_WORK)/scan
+RESET_WORK = $(CI_WORK)/reset
+
+scan-shift:
+	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --work $(SCAN_WORK)/good
+
+scan-shift-bad:
+	@mkdir -p $(SCAN_WORK)
+	CASE_INPUT=$(SCAN_ODB) CASE_OUTPUT=$(SCAN_WORK)/swap_bad.odb $(OPENROAD) tests/cases/scan_swap_bad.tcl
+	@if python3 scripts/scan_shift.py --odb $(SCAN_WORK)/swap_bad.odb --work $(SCAN_WORK)/swap_bad \
+		> $(SCAN_WORK)/swap_bad.log 2>&1; then echo "scan shift passed a cut chain"; exit 1; fi
+	@grep -q '100 scan flops are on no chain' $(SCAN_WORK)/swap_bad.log || { echo "cut chain not reported"; exit 1; }
+	CASE_INPUT=$(SCAN_ODB) CASE_OUTPUT=$(SCAN_WORK)/enable_bad.odb $(OPENROAD) tests/cases/scan_enable_bad.tcl
+	@if python3 scripts/scan_shift.py --odb $(SCAN_WORK)/enable_bad.odb --work $(SCAN_WORK)/enable_bad \
+		> $(SCAN_WORK)/enable_bad.log 2>&1; then echo "scan shift passed a flop without scan enable"; exit 1; fi
+	@grep -q 'FAIL: chain 6 cycle' $(SCAN_WORK)/enable_bad.log || { echo "flop without scan enable not reported"; exit 1; }
+	@echo "scan shift rejects both broken chains"
+
+# four-state simulation of the reset, and a lost reset that must fail it
+reset-xcheck:
+	python3 scripts/reset_xcheck.py --ways $(TCT_WAYS) --work $(RESET_WORK)/good
+
+reset-xcheck-bad:
+	@mkdir -p $(RESET_WORK)
+	@if python3 scripts/reset_xcheck.py --ways $(TCT_WAYS) --work $(RESET_WORK)/bad \
+		--edit rtl/tct_ctl.sv tests/cases/reset_xcheck_bad.sed > $(RESET_WORK)/bad.log 2>&1; then \
+		echo "reset check passed a lost reset"; exit 1; fi
+	@grep -q 's_axil_rvalid is x' $(RESET_WORK)/bad.log || { echo "lost reset not reported"; exit 1; }
+	@echo "reset check rejects the lost reset"

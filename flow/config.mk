@@ -52,5 +52,7 @@ export POST_GLOBAL_PLACE_TCL = $(TCT_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TCT_ROOT)/flow/scripts/place_repair.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(TCT_ROOT)/flow/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCT_ROOT)/flow/scripts/post_cts.tcl

@@ -1,13 +1,18 @@
-include = "signoff/tct.limits.toml"
+# The bump feed points come from the power grid script ('make power-sources')
+include = ["signoff/tct.limits.toml", "signoff/tct.power.toml"]
 design = "design.json"
 
 # ctl_clk is core_clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# the flow's work folder, which make passes in
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/tct/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tct/base/6_final.odb"
-gds = "build/flow/results/asap7/tct/base/6_final.gds"
+synth = "$work/results/asap7/tct/base/1_2_yosys.v"
+odb = "$work/results/asap7/tct/base/6_final.odb"
+gds = "$work/results/asap7/tct/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,122 @@
-# Port budgets follow the built tree, so the constraints are read again before repair
+# Clock tree, after the tree is built
+
+set block [ord::get_db_block]
+
+proc clock_leaf_nets {root} {
+    # Nets below a clock root through buffers and inverters, not through clock gates
+    set leaves {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set ahead {}
+        foreach net $frontier {
+            set flops 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend ahead [$out getNet] }
+                    }
+                } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+                          && ![string match ICG* [$master getName]]} {
+                    incr flops
+                }
+            }
+            if {$flops} { lappend leaves $net }
+        }
+        set frontier $ahead
+    }
+    return $leaves
+}
+
+proc net_driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    }
+    return {}
+}
+
+# SRAM clocks onto the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that drives
+# the nearest leaf buffer. It then sees about the leaf's latency, and the long wire to a
+# macro pin, 117 fF with four macros on one leaf, stays off the leaf.
+set sram_buffer BUFx12_ASAP7_75t_L
+set sram_feeds {}
+foreach entry $::tct_sram_clocks {
+    lassign $entry inst_name net_name
+    set inst [$block findInst $inst_name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach net [clock_leaf_nets [$block findNet $net_name]] {
+        lassign [net_driver_location $net] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set parent $best
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    $pin connect $parent
+    lappend sram_feeds [list $inst $parent $best_distance]
+}
+
+# The connections above bypass the estimator, so it starts afresh before the buffers go in
+estimate_parasitics -placement
+foreach feed $sram_feeds {
+    lassign $feed inst parent distance
+    set inst_name [$inst getName]
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+
+    # buffer on the channel side of the pin
+    set box [$inst getBBox]
+    set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -3.0 : 3.0}]
+    set x [expr {$pin_x / 1000.0 + $side}]
+    set y [expr {$pin_y / 1000.0}]
+    set name [string map {. _ [ _ ] _ \\ {}} $inst_name]
+    insert_buffer -buffer_cell $sram_buffer -net [$parent getName] -load_pins [list "$inst_name/clk"] \
+        -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock
+    puts [format "post_cts: %s clk buffered from %s, leaf driver %.1f um away" $inst_name [$parent getName] \
+        [expr {$distance / 1000.0}]]
+}
+global_connect
+detailed_placement
+
+# Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
+read_sdc $::env(TCT_SDC)
+estimate_parasitics -placement
+
+# ctl_clk latency up to the core mean
+# The ctl_clk tree is a tenth of the size of the core_clk tree and comes out shallower.
+# Buffers at its root delay it until its mean register latency lies within 10 ps of
+# the core mean at the slow corner, inside the 30 ps that the crossings allow.
+set ctl_pin [$block findBTerm ctl_clk]
+for {set step 0} {$step < 12} {incr step} {
+    set lag [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival ctl_clk slow]}]
+    puts [format "post_cts: ctl_clk mean register latency %.1f ps ahead of core_clk" $lag]
+    if {$lag < 10} break
+    set cell [expr {$lag > 40 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    lassign [$ctl_pin getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $cell -net [[$ctl_pin getNet] getName] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 4}]] \
+        -buffer_name ctl_clk_delay_$step
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# Repair with the budgets of the final tree
 read_sdc $::env(TCT_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
