@@ -910,6 +910,19 @@ positions (bits 347:331) and leaves free placement sites in the table
 channel for the patch. The ECO also has to bring those 17 received bits to
 the compare stage.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``211b897``. Its synthesis in run route-w3-2
+gives 54,074 cells with the 14 macros (50,471 without the 3,603 buffers and
+ties), 10,157 flops, 7,793 um2 of cells (8,536 um2 once the flops are scan
+flops) and 14,747 um2 of macros. At 52% utilization and 1.3:1 with the west
+edge long, the outline script then sizes the core at 185.598 by 241.920 um
+(44,900 um2, 51.9%) and the die at 189.918 by 246.240 um, with a margin of
+2.16 um all round. The outline stays fixed from here on. A later RTL change
+needs a reason from a report, a review or a failing test, stated in its
+commit.
+
 Measured figures
 ================
 

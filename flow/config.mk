@@ -34,6 +34,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
+# core width and height fixed at RTL freeze (commit 211b897)
+export TCT_FROZEN_CORE = 185.598 241.920
 # floorplan.tcl sizes the outline before initialize_floorplan and places the macros after it
 export PRE_FLOORPLAN_TCL = $(TCT_ROOT)/flow/scripts/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TCT_ROOT)/flow/scripts/floorplan.tcl
@@ -56,3 +58,6 @@ export PRE_CTS_TCL = $(TCT_ROOT)/flow/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCT_ROOT)/flow/scripts/post_cts.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TCT_ROOT)/flow/scripts/final_setup.tcl

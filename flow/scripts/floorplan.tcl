@@ -118,6 +118,16 @@ if {[llength [$block getRows]] == 0} {
   set width [snap $width $x_grid nearest]
   set height [snap $height $height_grid nearest]
 
+  # The outline is fixed at RTL freeze, so a later netlist keeps it
+  if {[info exists ::env(TCT_FROZEN_CORE)] && $::env(TCT_FROZEN_CORE) ne ""} {
+    lassign $::env(TCT_FROZEN_CORE) frozen_width frozen_height
+    if {abs($frozen_width - $width) > 2.0 || abs($frozen_height - $height) > 2.0} {
+      utl::warn FLW 913 [format "the netlist would give a core of %.3f x %.3f um, the frozen one is kept" $width $height]
+    }
+    set width $frozen_width
+    set height $frozen_height
+  }
+
   set core_ux [expr {$margin + $width}]
   set core_uy [expr {$margin + $height}]
   set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_ux $core_uy]
