@@ -498,6 +498,8 @@ module tct_gen #(
             beat_count  <= '0;
             beat_select <= '0;
             beat_last   <= 1'b0;
+            tx_axis_tlast <= 1'b0;
+            tx_axis_tkeep <= '1;
         end else begin
             if (head_start)
                 head_stage <= 1'b1;
@@ -518,6 +520,10 @@ module tct_gen #(
             if (load_beat)
                 out_more <= ~beat_last;
             if (load_beat)
+                tx_axis_tlast <= beat_last;
+            if (load_beat)
+                tx_axis_tkeep <= beat_last ? ~(32'hFFFF_FFFE << current_last[4:0]) : '1;
+            if (load_beat)
                 out_valid <= 1'b1;
             else if (tx_axis_tready)
                 out_valid <= 1'b0;
@@ -526,18 +532,15 @@ module tct_gen #(
 
     logic out_clk;
 
-    // The gate also opens in reset, so that tlast and tkeep leave reset known
     tct_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (load_beat | reset),
+        .enable      (load_beat),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
         tx_axis_tdata <= to_lanes(beat_bytes);
-        tx_axis_tlast <= beat_last & ~reset;
-        tx_axis_tkeep <= beat_last && !reset ? ~(32'hFFFF_FFFE << current_last[4:0]) : '1;
         out_first     <= head_stage;
     end
 

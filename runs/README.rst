@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run is named by its stage, the number of ways and a sequence number. Timing is at the slow
-corner (SS, 5% derate, 28 ps setup uncertainty, scan flops and clock gates in, ideal clocks,
-placement parasitics) in the functional mode, read with the sign-off SDC. Hold is at the fast
-corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
+corner (SS, 5% derate, 28 ps setup uncertainty, scan flops and clock gates in) in the functional
+mode, read with the sign-off SDC, with ideal clocks and placement parasitics up to placement and
+propagated clocks from the clock tree on. Routed runs give sign-off's own figures from extracted
+parasitics. Hold is at the fast corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
 that the run did not produce.
 
 .. list-table::
@@ -82,3 +83,21 @@ that the run did not produce.
      - \-
      - 8,861
      - `place-w3-2 <place-w3-2.rst>`_
+   * - cts-w3-1
+     - clock tree, repair (global route stopped in repair)
+     - -13.6
+     - \-
+     - -68.4
+     - 0 (global route)
+     - \-
+     - \-
+     - `cts-w3-1 <cts-w3-1.rst>`_
+   * - cts-w3-2
+     - clock tree, repair
+     - -1.2
+     - \-
+     - -24.5
+     - \-
+     - \-
+     - \-
+     - `cts-w3-2 <cts-w3-2.rst>`_
