@@ -61,3 +61,6 @@ export POST_CTS_TCL = $(TCT_ROOT)/flow/scripts/post_cts.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TCT_ROOT)/flow/scripts/final_setup.tcl
+
+# routing
+export FASTROUTE_TCL = $(TCT_ROOT)/flow/scripts/fastroute.tcl

@@ -101,3 +101,21 @@ that the run did not produce.
      - \-
      - \-
      - `cts-w3-2 <cts-w3-2.rst>`_
+   * - function-2
+     - bench, coverage, mutants, CI
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `function-2 <function-2.rst>`_
+   * - cts-w3-3
+     - detailed placement; clock tree failed in hold repair
+     - -1.2 (placed)
+     - -0.003 (placed)
+     - -85.2 (tree, before repair)
+     - 0.19 (global placement)
+     - \-
+     - 8,496 (global placement)
+     - `cts-w3-3 <cts-w3-3.rst>`_

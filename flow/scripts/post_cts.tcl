@@ -30,6 +30,13 @@ proc clock_leaf_nets {root} {
     return $leaves
 }
 
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 proc net_driver_location {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
@@ -88,6 +95,39 @@ foreach feed $sram_feeds {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# SRAM clocks no later than their flops
+# A buffer at the end of a long wire from its feed comes late at the fast corner, where
+# wire delay weighs most, and the SRAM inputs need 50 ps of hold there. Each SRAM whose
+# early arrival at the fast corner lies more than 5 ps after the core mean moves its
+# buffer's input one level up the tree, as long as that helps.
+set ::clock_tree_built 1
+read_sdc $::env(TCT_SDC)
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk fast]
+foreach entry $::tct_sram_clocks {
+    set inst_name [lindex $entry 0]
+    set clock_pin [get_pins "$inst_name/clk"]
+    set buffer [net_driver_inst [[[$block findInst $inst_name] findITerm clk] getNet]]
+    set buffer_input [$buffer findITerm A]
+    for {set step 0} {$step < 3} {incr step} {
+        set arrival [get_property $clock_pin arrival_min_rise]
+        if {$arrival - $core_mean <= 5.0} break
+        set driver [net_driver_inst [$buffer_input getNet]]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set before [$buffer_input getNet]
+        $buffer_input connect [[$driver findITerm A] getNet]
+        estimate_parasitics -placement
+        if {[get_property $clock_pin arrival_min_rise] >= $arrival} {
+            $buffer_input connect $before
+            estimate_parasitics -placement
+            break
+        }
+    }
+    puts [format "post_cts: %s clk early at %.1f ps, core mean %.1f ps, fast corner" $inst_name \
+        [get_property $clock_pin arrival_min_rise] $core_mean]
+}
 
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
