@@ -56,6 +56,13 @@ export POST_DETAIL_PLACE_TCL = $(TCT_ROOT)/flow/scripts/place_repair.tcl
 # clock tree
 export PRE_CTS_TCL = $(TCT_ROOT)/flow/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The builder balances each clock gate's input as if it were a register: in cts-w3-4 the
+# gates' outputs came at 117 to 190 ps at the fast corner, the registers behind the latest
+# at 310 ps against about 200 for the ungated ones, and 4,991 hold misses followed.
+# -balance_levels is obsolete in this release, and -no_insertion_delay made it worse in
+# cts-w3-5 (mean 244 ps, 6,501 hold misses), so the flags stay the flow's own and
+# post_cts.tcl balances each gate by its registers' mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCT_ROOT)/flow/scripts/post_cts.tcl
 

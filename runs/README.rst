@@ -119,3 +119,30 @@ that the run did not produce.
      - \-
      - 8,496 (global placement)
      - `cts-w3-3 <cts-w3-3.rst>`_
+   * - cts-w3-4
+     - detailed placement; clock tree failed in hold repair
+     - -19.8 (placed)
+     - -0.048 (placed)
+     - -87.7 (tree, before repair)
+     - \-
+     - \-
+     - 8,484 (placed)
+     - `cts-w3-4 <cts-w3-4.rst>`_
+   * - cts-w3-5
+     - clock tree failed in hold repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `cts-w3-4 <cts-w3-4.rst>`_
+   * - cts-w3-6
+     - clock tree with gate balancing and hold repair
+     - -61.0
+     - -1.166
+     - -22.6
+     - \-
+     - \-
+     - 10,339
+     - `cts-w3-4 <cts-w3-4.rst>`_

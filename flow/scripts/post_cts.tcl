@@ -97,6 +97,17 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Clock gates balanced by their registers' mean arrival (gate_balance.tcl). On the tree
+# of cts-w3-4 this took the worst fast-corner hold miss from -87.7 to -44.6 ps and the
+# hold TNS from -62.8 to -49.6 ns before repair.
+set ::clock_tree_built 1
+read_sdc $::env(TCT_SDC)
+estimate_parasitics -placement
+source [file join [file dirname [info script]] gate_balance.tcl]
+balance_clock_gates 10
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clocks no later than their flops
 # A buffer at the end of a long wire from its feed comes late at the fast corner, where
 # wire delay weighs most, and the SRAM inputs need 50 ps of hold there. Each SRAM whose
@@ -152,9 +163,14 @@ for {set step 0} {$step < 12} {incr step} {
 detailed_placement
 
 # Repair with the budgets of the final tree
+# the tree as built, kept for reading its paths when the repair fails
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
 read_sdc $::env(TCT_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# Every scan input sits a flop's clock-to-output behind the previous flop, so the shift
+# paths alone take some 3,000 hold buffers; the default cap of 20% of the instances was
+# reached in cts-w3-4.
+repair_timing_helper -max_buffer_percent 35
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
