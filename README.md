@@ -38,11 +38,11 @@ are estimates.
 ## Status
 
 Closed in this state: the specification (`doc/plan.rst`, `doc/interface.rst`) with the cases of
-both plan reviews (`doc/design_review.rst`), every unit at full size with `WAYS` = 3, the self-
-checking bench (12 runs, mutants and coverage in CI), constraints for both modes, the flow through
-the clock tree with the project's own hooks (SRAM clocks hung on the register tree, clock gates
-balanced by their registers' arrival, ctl_clk delayed to the core_clk mean), the project's own
-checks (scan shift simulation, four-state reset simulation, layout targets), the hand-off view
+both plan reviews (`doc/design_review.rst`), every unit at full size with `WAYS` = 3, the
+self-checking bench (12 runs, mutants and coverage in CI), constraints for both modes, the flow
+through the clock tree with the project's own hooks (SRAM clocks hung on the register tree, clock
+gates balanced by their registers' arrival, ctl_clk delayed to the core_clk mean), the project's
+own checks (scan shift simulation, four-state reset simulation, layout targets), the hand-off view
 target, and the RTL freeze with its outline (core 185.598 x 241.920 um, die 189.918 x 246.240 um).
 
 Open:
