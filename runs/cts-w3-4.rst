@@ -105,4 +105,8 @@ Open after these runs:
   take fewer.
 - The clock gates' enables at the slow corner, where a gate's clock input
   is early by construction.
-- The run went on to global routing (route-w3-2).
+- The run went on to global routing (route-w3-2), whose flow log gives no
+  overflow (23.42% usage, 764,965 um of wire), setup repair ending at
+  -82.3 ps (flow's report, both corners loaded) and 1,805 more hold buffers
+  to the 10 ps margin. Detailed routing was started and not finished before
+  this record was written; no figure of it exists.

@@ -47,8 +47,9 @@ target, and the RTL freeze with its outline (core 185.598 x 241.920 um, die 189.
 
 Open:
 
-- Routing, the final database, GDS and the whole `signoff run` of the frozen RTL. A global route
-  of cts-w3-6 was started; its figures are not in this landing. Routing of an earlier RTL showed
+- Routing, the final database, GDS and the whole `signoff run` of the frozen RTL. The global route of
+  cts-w3-6 (route-w3-2) had no overflow, with setup at -82.3 ps in the flow's own report after its
+  repair; detailed routing was started and not finished. Routing of an earlier RTL showed
   20,958 violations after the first detailed-routing pass, most on M2, and the global-routing
   adjustments now keep half of M2 free; whether that is enough has not been run.
 - Setup at the slow corner after the tree: -61.0 ps, at the enables of clock gates (a gate's clock
