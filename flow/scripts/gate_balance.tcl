@@ -2,9 +2,10 @@
 #
 # The tree builder balances a clock gate's input as if the gate were a register, so the
 # subtree below each gate adds its own depth on top. For each gate, the mean early arrival
-# of the registers behind it is held against the core_clk mean at the fast corner: a late
-# gate takes its clock from one level higher up the tree while that helps, and an early
-# gate gets delay buffers ahead of its clock pin.
+# of the registers behind it is held against the mean of the gate's own clock (core_clk or
+# ctl_clk) at the fast corner: a late gate takes its clock from one level higher up the
+# tree while that helps, and an early gate gets delay buffers ahead of its clock pin. The
+# ctl_clk root delay that post_cts.tcl adds later moves a ctl_clk gate with its clock.
 
 proc gate_registers {gate} {
     # clock pins of the registers below a gate's output, through buffers and inverters
@@ -45,14 +46,32 @@ proc gate_driver {iterm} {
     return ""
 }
 
+proc gate_clock {gate} {
+    # the one clock that reaches a gate's clock pin
+    set clocks {}
+    foreach clock [get_property [get_pins "[$gate getName]/CLK"] clocks] {
+        lappend clocks [get_property $clock full_name]
+    }
+    if {[llength $clocks] != 1} {
+        error "gate_balance: [$gate getName] is reached by [llength $clocks] clocks ($clocks)"
+    }
+    return [lindex $clocks 0]
+}
+
 proc balance_clock_gates {tolerance} {
     set block [ord::get_db_block]
-    set core_mean [mean_clock_arrival core_clk fast]
+    set clock_means [dict create]
     set index 0
     foreach gate [$block getInsts] {
         if {![string match ICG* [[$gate getMaster] getName]]} continue
         set pins [gate_registers $gate]
         if {![llength $pins]} continue
+        set clock [gate_clock $gate]
+        if {![dict exists $clock_means $clock]} {
+            dict set clock_means $clock [mean_clock_arrival $clock fast]
+        }
+        # the target is the gate's own clock's mean before this function's edits
+        set core_mean [dict get $clock_means $clock]
         set clock_pin [$gate findITerm CLK]
         set before [gate_mean_arrival $pins]
         set mean $before
@@ -84,7 +103,7 @@ proc balance_clock_gates {tolerance} {
             if {abs($delayed - $core_mean) >= abs($mean - $core_mean)} break
             set mean $delayed
         }
-        puts [format "gate_balance: %s, %d registers, mean %.1f -> %.1f ps, core mean %.1f ps, fast corner" \
-            [$gate getName] [llength $pins] $before $mean $core_mean]
+        puts [format "gate_balance: %s, %d registers, mean %.1f -> %.1f ps, %s mean %.1f ps, fast corner" \
+            [$gate getName] [llength $pins] $before $mean $clock $core_mean]
     }
 }
