@@ -8,8 +8,12 @@ NUM_CORES ?= 8
 TCT_WAYS ?= 3
 
 # The platform sets its own list, so the flow gets ours on the command line. DFFHQx4
-# has no scan twin, and the scan flops stay usable so that repair can size them.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+# has no scan twin, and the scan flops stay usable so that repair can size them. The
+# platform bars every *xp* cell; the list below bars the same cells but the HB*xp67 delay
+# cells, which hold repair then uses: on the tree of route-w4-1, after the scan reorder,
+# it needed 3,813 cells with them against 8,081 buffers without.
+DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 RESULTS = $(FLOW_WORK)/results/asap7/tct/base
 LOGS = $(FLOW_WORK)/logs/asap7/tct/base

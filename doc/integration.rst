@@ -233,7 +233,8 @@ placement, from ``scan_in[i]`` to ``scan_out[i]``. The ``ctl_clk`` flops have
 separate chains, so no chain mixes clocks. In shift mode ``scan_en`` is 1
 and both clocks run at 10 ns in phase, with 4 ns allowed at all ports. In
 functional mode ``scan_en`` must be held at 0. The chain order follows
-placement and is read from the hand-off netlist.
+placement and, inside each chain, the clock tree's leaves (latest first); it is
+read from the hand-off netlist.
 
 Hand-off views
 ==============

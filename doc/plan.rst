@@ -568,7 +568,10 @@ gated, because their enables are on the insert path.
 
 All flops are scan flops (the flow swaps them after floorplan). Chains are
 stitched by placement after global placement, 16 chains of at most 1,000
-flops each. The ``ctl_clk`` flops (slave, staging and snapshot words, more
+flops each. Once the clock tree is built, the flops inside each chain are put
+in order of their clock leaf's arrival, latest first, so that a shift path runs
+from a later or equal clock to an earlier one and needs no hold buffer; each
+chain keeps its flops and its ports. The ``ctl_clk`` flops (slave, staging and snapshot words, more
 than 1,024) get separate chains, so no chain mixes clocks and no lock-up latch
 is needed. No chain ends on the first stage of a synchronizer. ``scan_en``
 drives the test enable (SE) of all clock gates. In the RTL ``scan_in`` is

@@ -162,6 +162,14 @@ for {set step 0} {$step < 12} {incr step} {
 }
 detailed_placement
 
+# Scan chains reordered inside each chain by clock leaf, latest first (scan_order.tcl).
+# On the tree of route-w4-1 this took the fast-corner hold misses before repair from
+# 5,103 to 2,184 endpoints, and the hold buffers that repair then needed from 14,732 to
+# 8,081 (3,813 with the HB delay cells free, as the Makefile now has them).
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order::reorder 16
+
 # Repair with the budgets of the final tree
 # the tree as built, kept for reading its paths when the repair fails
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
