@@ -36,6 +36,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
+# Ports that the interface fixes or leaves unread (doc/interface.rst, ports table and
+# MAC streams)
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["tx_axis_tkeep[0]"]
+reason = "every beat carries lane 0: tkeep is all ones, or lanes 0 to k-1 with k at least 1 on the last beat"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32-bit words, and address bits 1:0 are ignored"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "ctl_rst_n"]
