@@ -626,7 +626,10 @@ channel between.
    * - Table
      - Two columns of three way macros against the east edge (about x 127
        to 186, y 58 to 184), facing each other across a 26 um channel, with
-       the two macros of a way in one row. The channel holds the valid
+       the two macros of a way in one row. The macros of a column stand
+       0.48 um (10 M4 tracks) apart, so that a wire on a pin at a macro's
+       lower or upper edge keeps the wide-metal spacing to the next macro's
+       obstruction. The channel holds the valid
        flops, hash registers, compare and insert logic. All ``WAYS*128``
        bits of way data stay inside it, and only the lookup key, digest and
        hashes and the 128-bit entry cross over the macros on M5 to M7.
@@ -643,7 +646,7 @@ channel between.
 
 Macros keep a 2 um halo, lie on the placement grid, and are oriented R0 or
 MY only. The floorplan scripts derive the table columns from ``WAYS``. At
-six ways a column holds six way macros, 252 um plus halos, which does not
+six ways a column holds six way macros, 254.4 um plus halos, which does not
 fit a 242 um core. The larger netlist at six ways gives a core of about 200
 by 260 um at 52%, which does fit. The script checks the fit and stops with
 an error when the macros do not fit, before the outline is frozen.

@@ -32,6 +32,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Sign-off of route-w4-1 found two pins 0.5 ps over the 320 ps slew limit at the slow
+# corner, after the flow's repair on estimated wires: repair aims 10% under the limits
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # floorplan
 # core width and height fixed at RTL freeze (commit 211b897)

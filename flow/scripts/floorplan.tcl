@@ -146,7 +146,12 @@ if {[llength [$block getRows]] == 0} {
   set height [expr {$core_uy - $core_ly}]
 
   # expectation table columns against the east edge
-  set column_height [expr {$ways * $narrow_height}]
+  # The way macros of a column stand 10 M4 tracks apart: abutting, a wire on the M4 pin
+  # 0.048 um above the lower edge of one macro lay within the 0.072 um that the
+  # technology LEF asks of wide metal from the obstruction of the macro below, and
+  # detailed routing of route-w4-1 ended on two such spacing violations.
+  set table_gap [expr {10 * $y_grid}]
+  set column_height [expr {$ways * $narrow_height + ($ways - 1) * $table_gap}]
   if {$column_height + 2 * $halo > $height} {
     utl::error FLW 904 [format "%d way macros a column need %.1f um with halos, the core is %.1f um tall" \
       $ways [expr {$column_height + 2 * $halo}] $height]
@@ -166,7 +171,7 @@ if {[llength [$block getRows]] == 0} {
   set index 0
   foreach name $way_macros {
     set row [expr {$index / 2}]
-    set y [expr {$table_y + $row * $narrow_height}]
+    set y [expr {$table_y + $row * ($narrow_height + $table_gap)}]
     if {$index % 2 == 0} {
       lappend placements [list $name $west_x $y MY]
     } else {

@@ -110,6 +110,25 @@ proc hilbert_index {x y} {
     return $index
 }
 
+# A buffer between a scan port and the chain, as the flow's port buffering gives every
+# other port; that buffering runs before the chains exist. The buffer stands inside the
+# core beside the port, and detailed placement legalizes it. Returns the output net.
+proc port_buffer {block in_net name port_box {out_net ""}} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set inst [odb::dbInst_create $block $master $name]
+    if {$out_net eq ""} {
+        set out_net [odb::dbNet_create $block "${name}_net"]
+    }
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out_net
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$port_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$port_box yMin]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $out_net
+}
+
 # flops by clock, with each synchronizer kept as a pair
 set flops {}
 set first_stages {}
@@ -187,6 +206,7 @@ dict for {clock range} $clock_chains {
             set net [odb::dbNet_create $block "scan_in\[$chain\]"]
             $scan_in connect $net
         }
+        set net [port_buffer $block $net scan_in_buffer_$chain [$scan_in getBBox]]
         foreach inst $members {
             set si [$inst findITerm SI]
             $si disconnect
@@ -210,7 +230,9 @@ dict for {clock range} $clock_chains {
                 odb::dbNet_destroy $tied
             }
         }
-        $scan_out connect $net
+        set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+        $scan_out connect $out_net
+        port_buffer $block $net scan_out_buffer_$chain [$scan_out getBBox] $out_net
         utl::info FLW 914 "chain $chain on $clock: [llength $members] flops"
     }
 }
