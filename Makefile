@@ -35,7 +35,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: ci synth floorplan global-place place cts route finish signoff power-sources flow-logs flow-logs-bad check-layout check-layout-bad \
 	signoff-function signoff-early flow-clean views check-targets check-targets-bad \
-	scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+	scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad
 
 # CI judges structure, not slack, so its placement runs without the timing and
 # routability passes, which take most of the time at this size
@@ -75,7 +75,7 @@ power-sources:
 
 # Everything from a clean checkout to GDS, then sign-off and the project's own checks.
 # The own checks all run, and make fails at the end if any of them failed.
-OWN_CHECKS = views check-targets check-targets-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+OWN_CHECKS = views check-targets check-targets-bad scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad
 
 signoff: finish
 	cmp $(RESULTS)/power_sources.toml signoff/tct.power.toml
@@ -195,6 +195,17 @@ scan-shift-bad:
 		> $(SCAN_WORK)/enable_bad.log 2>&1; then echo "scan shift passed a flop without scan enable"; exit 1; fi
 	@grep -q 'FAIL: chain 6 cycle' $(SCAN_WORK)/enable_bad.log || { echo "flop without scan enable not reported"; exit 1; }
 	@echo "scan shift rejects both broken chains"
+
+# the scan order's own check (flow/scripts/scan_order.tcl) on a moved functional input
+TREE_ODB ?= $(RESULTS)/4_1_tree.odb
+
+scan-order-bad:
+	@mkdir -p $(SCAN_WORK)
+	@if CASE_INPUT=$(TREE_ODB) $(OPENROAD) tests/cases/scan_order_bad.tcl > $(SCAN_WORK)/order_bad.log 2>&1; then \
+		echo "scan order check passed a moved functional input"; exit 1; fi
+	@grep -q 'FLW-0927.*changed the logical driver of 1 functional inputs' $(SCAN_WORK)/order_bad.log || \
+		{ echo "moved functional input not reported"; exit 1; }
+	@echo "scan order check rejects the moved functional input"
 
 # four-state simulation of the reset, and a lost reset that must fail it
 reset-xcheck:

@@ -8,9 +8,13 @@
 # the early arrival of their clock leaf, latest first, and along the placement within a
 # leaf. A shift path then runs from a later or equal clock to an earlier one. A
 # synchronizer's two stages stay together, first stage first, as scan_stitch.tcl put them.
+# The function must not change: every input pin but the scan inputs keeps the cell
+# output that drove it through buffers, or the flow stops (FLW-0927).
 
 namespace eval scan_order {
     variable async_ports {core_rst_n ctl_rst_n}
+    # buffers seen on the scan paths, which may be left without a load
+    variable path_buffers {}
 }
 
 proc scan_order::driver {net} {
@@ -26,6 +30,7 @@ proc scan_order::is_buffer {inst} {
 
 # Scan input pins reached from a net through buffers only, with the net that each sits on
 proc scan_order::scan_inputs {net} {
+    variable path_buffers
     set found {}
     set frontier [list $net]
     for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
@@ -38,6 +43,7 @@ proc scan_order::scan_inputs {net} {
                     lappend found $iterm
                 } elseif {[is_buffer $inst]} {
                     lappend ahead [[$inst findITerm Y] getNet]
+                    lappend path_buffers $inst
                 }
             }
         }
@@ -123,8 +129,71 @@ proc scan_order::arrival {inst} {
     get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise
 }
 
+# The cell output that drives a net, through buffers, or the input port
+proc scan_order::logical_driver {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "none" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return "port:[$bterm getName]" }
+        }
+        set drv [driver $net]
+        if {$drv eq ""} { return "undriven" }
+        set inst [$drv getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        return "[$inst getName]/[[$drv getMTerm] getName]"
+    }
+    return "deeper than 64 buffers"
+}
+
+# The logical driver of every input pin but the scan inputs, and of every output port
+# but scan_out: the function in functional mode, which a reorder must not change
+proc scan_order::functional_inputs {} {
+    set block [ord::get_db_block]
+    set map [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} continue
+            dict set map "[$inst getName]/$pin" [logical_driver [$iterm getNet]]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+        dict set map "port:[$bterm getName]" [logical_driver [$bterm getNet]]
+    }
+    return $map
+}
+
+proc scan_order::check_unchanged {before} {
+    set after [functional_inputs]
+    set changed {}
+    dict for {pin source} $before {
+        if {![dict exists $after $pin]} {
+            lappend changed "$pin (gone)"
+        } elseif {[dict get $after $pin] ne $source} {
+            lappend changed "$pin ($source -> [dict get $after $pin])"
+        }
+    }
+    if {[llength $changed]} {
+        utl::error FLW 927 "scan order changed the logical driver of [llength $changed] functional inputs: [lrange $changed 0 4]"
+    }
+    utl::info FLW 928 "scan order: the logical drivers of [dict size $before] functional inputs are unchanged"
+}
+
 proc scan_order::reorder {chains} {
+    set before [functional_inputs]
+    reorder_chains $chains
+    check_unchanged $before
+}
+
+proc scan_order::reorder_chains {chains} {
     variable async_ports
+    variable path_buffers
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set scale_x [expr {1023.0 / [$die dx]}]
@@ -134,7 +203,6 @@ proc scan_order::reorder {chains} {
         set flops [walk $block $chain]
         if {[llength $flops] < 2} continue
         set head_net [[[lindex $flops 0] findITerm SI] getNet]
-        set tail_feed [port_feed [[[lindex $flops end] findITerm QN] getNet] "scan_out\[$chain\]"]
 
         # units: a synchronizer's first stage with the flop after it, else one flop
         set units {}
@@ -183,13 +251,35 @@ proc scan_order::reorder {chains} {
             }
             set net [[$inst findITerm QN] getNet]
         }
-        lassign $tail_feed kind feed
-        if {$kind eq "bterm"} {
-            $feed disconnect
-            $feed connect $net
-        } elseif {[$feed getNet] ne $net} {
-            $feed disconnect
-            $feed connect $net
+        # The port gets a buffer of its own from the new last flop. The old path to the
+        # port is left alone: a buffer on it may also drive functional loads (route-w4-2
+        # moved such a buffer's input, and sign-off's equivalence check failed on 57
+        # registers). What on it drives nothing afterwards is removed below.
+        if {$net ne [[[lindex $flops end] findITerm QN] getNet]} {
+            set port [$block findBTerm "scan_out\[$chain\]"]
+            set old_net [$port getNet]
+            foreach iterm [$old_net getITerms] {
+                if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+                    lappend path_buffers [$iterm getInst]
+                }
+            }
+            $port disconnect
+            # a net left with the port's name would be written as the port in Verilog
+            if {[$old_net getName] eq [$port getName]} {
+                $old_net rename "scan_order_old_$chain"
+            }
+            set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+            set buffer [odb::dbInst_create $block $master "scan_order_out_$chain"]
+            set out_net [odb::dbNet_create $block "scan_order_out_net_$chain"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $out_net
+            $port connect $out_net
+            set core [$block getCoreArea]
+            set box [$port getBBox]
+            set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+            set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
         }
         if {[walk $block $chain] ne $ordered} {
             utl::error FLW 924 "scan chain $chain: the new order did not take"
@@ -197,20 +287,34 @@ proc scan_order::reorder {chains} {
         utl::info FLW 925 "scan chain $chain: [llength $ordered] flops, [llength $keyed] units, ordered by clock leaf"
     }
 
-    # buffers that fed only old scan connections have no load left
+    # buffers of the old scan paths that now drive nothing, back towards their drivers;
+    # no other cell is touched
+    set candidates [dict create]
+    foreach inst $path_buffers { dict set candidates [$inst getName] 1 }
     set removed 0
     set again 1
     while {$again} {
         set again 0
-        foreach inst [$block getInsts] {
-            if {![is_buffer $inst]} continue
+        foreach name [dict keys $candidates] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { dict unset candidates $name; continue }
             set out [[$inst findITerm Y] getNet]
-            if {$out eq "NULL"} continue
             set loads 0
-            foreach iterm [$out getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-            if {$loads || [llength [$out getBTerms]]} continue
+            if {$out ne "NULL"} {
+                foreach iterm [$out getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+                incr loads [llength [$out getBTerms]]
+            }
+            if {$loads} continue
+            set in [[$inst findITerm A] getNet]
+            if {$in ne "NULL"} {
+                set driver [driver $in]
+                if {$driver ne "" && [is_buffer [$driver getInst]]} {
+                    dict set candidates [[$driver getInst] getName] 1
+                }
+            }
             odb::dbInst_destroy $inst
-            odb::dbNet_destroy $out
+            if {$out ne "NULL"} { odb::dbNet_destroy $out }
+            dict unset candidates $name
             incr removed
             set again 1
         }
