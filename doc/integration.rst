@@ -179,9 +179,12 @@ block, signal or supply, reaches into that band.
 Power and bumps
 ===============
 
-The block draws about 110 mW, an estimate (70 mW of macros from the SRAM
-abstracts and about 40 mW of cells), or 2.4 W/mm2 over its core. Its static
-IR drop is held to 3% of the supply on each rail, counted from the bumps.
+The block draws 119.5 mW on the bench's workload at 941 ps, of which
+111.9 mW are the SRAMs' stated figures and 7.6 mW the cells (run route-w4-1,
+sign-off's power check at its default corner), or 2.7 W/mm2 over its core.
+The figure is an estimate, since the SRAMs have typical-only views and stated
+powers. Its static IR drop is held to 3% of the supply on each rail, counted
+from the bumps.
 The chip's drop above the bumps must be allowed for separately, since the
 drops add.
 
@@ -212,8 +215,12 @@ centres in block coordinates are as follows (run place-w3-2).
 The grid is centred on the core and keeps only the pads whose straps fit
 inside it. The flow writes the feed points to ``power_sources.toml`` beside
 its floorplan results, 16 points a pad where its M9 and M8 straps cross.
-The sign-off IR figure rests on that model (run: not yet run). A chip bump
-plan with fewer or more widely spaced bumps invalidates it.
+The sign-off IR figure rests on that model: 2.83% (19.8 mV) at the power
+above, against 3% (run route-w4-1), so the grid as built (M1 and M2 rails,
+M5 and M6 straps at 5.4 um pitch, M7, and the M8 and M9 straps under the
+pads) meets the limit with 0.17 points to spare; a block drawing about 6%
+more, or a pad left out, would not. A chip bump plan with fewer or more
+widely spaced bumps invalidates it.
 
 SRAMs
 =====

@@ -6,7 +6,8 @@ corner (SS, 5% derate, 28 ps setup uncertainty, scan flops and clock gates in) i
 mode, read with the sign-off SDC, with ideal clocks and placement parasitics up to placement and
 propagated clocks from the clock tree on. Routed runs give sign-off's own figures from extracted
 parasitics. Hold is at the fast corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
-that the run did not produce.
+that the run did not produce. ``runs/signoff.csv`` holds the figures of the last
+recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` (route-w4-1).
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,30 @@ that the run did not produce.
      - \-
      - 10,339
      - `cts-w3-4 <cts-w3-4.rst>`_
+   * - route-w4-1
+     - GDS; whole sign-off run, SIGNOFF OPEN with 10 pending items
+     - -65.8
+     - -0.48
+     - -6.9
+     - 0 (global route)
+     - 2 (M4 spacing at abutting way macros)
+     - 10,257
+     - `route-w4-1 <route-w4-1.rst>`_
+   * - route-w4-2
+     - GDS; sign-off failed equivalence (scan order fault), stopped
+     - -54.2
+     - \-
+     - -4.7
+     - 0 (global route)
+     - 2 (M4 spacing at abutting way macros)
+     - \-
+     - `route-w4-2 <route-w4-2.rst>`_
+   * - route-w4-3
+     - stopped in detailed routing (same scan order fault)
+     - -51.9 (tree)
+     - \-
+     - +9.8 (tree)
+     - \-
+     - \-
+     - \-
+     - `route-w4-2 <route-w4-2.rst>`_

@@ -7,59 +7,72 @@ back against a hashed table of expectations. Per stream it counts good, lost, re
 mismatched, corrupted and MAC-errored frames and keeps their latency. It is one flat ASAP7 block,
 `tct`, clocked at 1.0625 GHz, with 14 SRAM macros at the chosen three table ways.
 
-![placed layout of cts-w3-4](runs/cts-w3-4-placed.png)
+![routed layout of route-w4-1](runs/route-w4-1-routed.png)
 
-The picture is the placement of the frozen RTL (run cts-w3-4; macros green, cells grey, no
-power grid). No routed layout of the frozen RTL exists yet.
+The picture is the routed layout of the frozen RTL (run route-w4-1; macros labelled, cells,
+signal wires, no power grid).
 
 ## Targets and results
 
-The design is not signed off, and no whole `signoff run` has been made of it: the frozen RTL has
-not yet been routed, so no final database or GDS exists for the run to read. The RTL is frozen at
-commit `211b897` (one change since, with its reason in the commit). Each figure names the run that
-made it (records under `runs/`). Timing before routing comes from OpenSTA with the sign-off SDC
-and placement parasitics, one corner at a time; figures that rest on the SRAMs' typical-only views
-are estimates.
+The design is not signed off. One whole `signoff run signoff/tct.toml` has been made of the
+routed frozen RTL (run route-w4-1, flow of commit `f253bc4`), in both modes at the slow,
+typical and fast corners with extracted parasitics, and it ended **SIGNOFF OPEN**: 24 checks
+passed, and routing, slack, clocks and electrical failed on the ten items listed with their
+figures and causes in `signoff/pending`. The RTL is frozen at commit `211b897` (one change
+since, with its reason in the commit). Each figure names the run that made it (records under
+`runs/`); figures that rest on the SRAMs' typical-only views are estimates.
 
 | item | target | result | run |
 |---|---|---|---|
-| core_clk, functional mode | 941 ps | setup -61.0 ps (TNS -1.17 ns) at the slow corner after the clock tree | cts-w3-6 |
-| hold, functional mode | 0 ps | -22.6 ps (TNS -0.11 ns) at the fast corner after the clock tree | cts-w3-6 |
-| ctl_clk | 1,882 ps | setup +13.6 ps at the slow corner after the clock tree | cts-w3-6 |
-| asynchronous reset inputs | 941 ps | +23.4 ps to the synchronizers at the slow corner | cts-w3-6 |
-| cells | about 50,000, at most 100,000 | 54,074 with 14 macros after synthesis (50,471 without buffers and ties) | RTL freeze synthesis |
-| cell area | - | 8,536 um2 with scan (synthesis), 10,339 um2 after the tree and 14,398 hold buffers | RTL freeze, cts-w3-6 |
-| core and die | 52% at 1.3:1 | core 185.598 x 241.920 um (51.9%), die 189.918 x 246.240 um | RTL freeze |
-| mean cycles between inserts | at most 3.0 | 3 | function-1 |
-| mean cycles between lookups | at most 3.0 | 3 | function-1 |
-| bench, mutants, coverage | pass | 12 runs pass; mutants and coverage pass in CI | function-2 |
-| routing, DRC, IR drop, power, GDS | sign-off limits | not yet run on the frozen RTL | - |
+| core_clk, functional mode | 941 ps | setup -65.8 ps at the slow corner (14 endpoints, TNS -0.48 ns), +133.2 ps typical, +176.4 ps fast | route-w4-1, sign-off |
+| hold | 0 ps | -6.9 ps at the fast corner on 3 scan inputs; +4.8 ps slow, +1.7 ps typical | route-w4-1, sign-off |
+| scan shift mode | 10 ns | setup +5.06 ns; hold as in the functional mode | route-w4-1, sign-off |
+| clock tree | port skew 47.05 ps, clock slew 60 ps | port skew 49.9 ps at 4 port registers; clock slew 80.3 ps at 22 clock pins (typical corner); latency 378 ps | route-w4-1, sign-off |
+| cells | about 50,000, at most 100,000 | 54,035 after synthesis (50,400 logic), 73,617 placed with tree, repair and hold buffers | route-w4-1, sign-off |
+| cell area | - | 10,257 um2 (utilization 56.2% with the 14 macros) | route-w4-1, sign-off |
+| core and die | 52% at 1.3:1 | core 185.598 x 241.920 um, die 189.918 x 246.240 um | RTL freeze |
+| routing | no violation | 2 M4 spacing violations at abutting way macros; DRC deck clean on 95 of 475 windows; LVS by tracing passes | route-w4-1, sign-off |
+| power | - | 119.5 mW on the workload, 111.9 mW of it the SRAMs' stated figures (estimate) | route-w4-1, sign-off |
+| static IR drop | 3% | 2.83% (19.8 mV), fed at the bump points of `signoff/tct.power.toml` | route-w4-1, sign-off |
+| mean cycles between inserts and lookups | at most 3.0 | 3 and 3 | route-w4-1, sign-off |
+| bench, coverage, mutants, gate-level simulation | pass | pass: lines 99.4%, branches 98.4%, mutants 96.7% (control 100%) | route-w4-1, sign-off |
+| own checks: views, layout targets, scan shift, reset | pass | pass, and each rejects its bad input | route-w4-1 |
 
 ## Status
 
 Closed in this state: the specification (`doc/plan.rst`, `doc/interface.rst`) with the cases of
 both plan reviews (`doc/design_review.rst`), every unit at full size with `WAYS` = 3, the
 self-checking bench (12 runs, mutants and coverage in CI), constraints for both modes, the flow
-through the clock tree with the project's own hooks (SRAM clocks hung on the register tree, clock
-gates balanced by their registers' arrival, ctl_clk delayed to the core_clk mean), the project's
-own checks (scan shift simulation, four-state reset simulation, layout targets), the hand-off view
-target, and the RTL freeze with its outline (core 185.598 x 241.920 um, die 189.918 x 246.240 um).
+from RTL to GDS with the project's own hooks, one whole sign-off run of the routed frozen RTL
+with every miss on the pending list, the project's own checks run on that layout, the hand-off
+view target, and the RTL freeze with its outline.
+
+The flow at the head of the repository is newer than the one that made route-w4-1, and has
+not been routed. Commits `7c19f46`, `bcffb7b` and `5928b12` add, for the next run: the scan
+chains reordered by clock leaf after the tree (on route-w4-1's tree, hold buffers 14,732 ->
+3,813 with the HB delay cells freed), 0.48 um gaps between the stacked way macros (the M4
+spacing items), buffers on the scan ports (port_buffers), and 10% slew and capacitance margins
+(the slew items). Run route-w4-2 carried the first of these and its final netlist was wrong:
+the reorder moved a buffer that also drove functional logic. Sign-off's equivalence check found
+it; the fix in `5928b12` checks the function after every reorder and was run only on
+route-w4-1's saved tree (runs/route-w4-2.rst). `signoff/pending` describes route-w4-1; the next
+routed run must be recorded again (`--record`) and its rows renewed.
 
 Open:
 
-- Routing, the final database, GDS and the whole `signoff run` of the frozen RTL. The global route of
-  cts-w3-6 (route-w3-2) had no overflow, with setup at -82.3 ps in the flow's own report after its
-  repair; detailed routing was started and not finished. Routing of an earlier RTL showed
-  20,958 violations after the first detailed-routing pass, most on M2, and the global-routing
-  adjustments now keep half of M2 free; whether that is enough has not been run.
-- Setup at the slow corner after the tree: -61.0 ps, at the enables of clock gates (a gate's clock
-  input is early by construction) and at the statistics entry records (cts-w3-6).
-- Hold: 14,398 hold buffers, most on scan inputs and SRAM write data; the ctl_clk gates are
-  balanced against the core_clk mean rather than their own clock's (cts-w3-6 record).
+- Setup at the slow corner, -65.8 ps: an SRAM read followed by 25 levels of logic into the
+  statistics entry records, `tx_axis_tready` into the enable of the `u_gen` output clock gate
+  (whose clock comes 230 ps before its registers'), a 20-gate OR chain into
+  `u_sched.cmd_snapshot`, and `tx_axis_tready` into the 40-bit age counter. These need RTL
+  changes with these reports as their reason, or more port budget (runs/route-w4-1.rst).
+- Clock tree: clock slew 80.3 ps at 22 clock pins behind leaf buffers that stand up to 70 um
+  from their registers, and port skew 49.9 ps at 4 port registers; not yet addressed.
+- The routing, hold, electrical slew and port buffer items wait for the next routed run of the
+  current flow (see above).
 - A receive-state command never passes a queued lost event of its own stream, so it can wait
   without bound (found by reasoning; listed in `doc/interface.rst`).
-- The project's own layout checks (`make views`, `make check-targets`, `make scan-shift`) have
-  not been run on a routed database of the frozen RTL; `make reset-xcheck` passes on the RTL.
+- The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them; 43,628 markers in
+  15 rules that stock blocks also break were not judged by sign-off.
 
 ## Using the repository
 
@@ -82,7 +95,8 @@ without the timing- and routability-driven passes of the placer.
 fail it: `make views` (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC
 and the pin order file under `build/views/`), `make check-targets` (utilization, SLVT share, no
 block metal on the reserved M7 tracks, clock latency of both trees, pin sides and order),
-`make scan-shift` (a shift simulation through all 16 chains of the final netlist) and
+`make scan-shift` (a shift simulation through all 16 chains of the final netlist), `make scan-order-bad`
+(the scan reorder's own function check, shown to stop on a moved input) and
 `make reset-xcheck` (no control output unknown after reset). The block is one flat level, so its
 flat timing is `signoff`'s own and no separate flat timing run exists.
 
