@@ -113,9 +113,10 @@ by bench runs are closed.
      - Each bump is given as several source points under its 16 um pad,
        M8 and M9 straps lie on the bump grid, the grid is sized from the
        first power figure, and the integration notes state the bump plan.
-     - Sign-off ``power`` and ``ir`` checks in the first full pass with these
-       sources (not yet run)
-     - open
+     - Sign-off ``power`` and ``ir`` checks with these sources, run
+       route-w4-1: 119.5 mW (estimate), drop 2.83% against 3% with the grid
+       as built
+     - closed
    * - R10
      - At 297.6 Mframes/s the 768 slots of three ways are all in use at a
        2.6 us loop. Refusals are about occupancy^3, 6% at a 1 us loop, and

@@ -52,17 +52,17 @@ than 30 ps apart at either corner.
      - Fast
      - Run
    * - ``core_clk`` register latency, min / mean / max (ps)
-     - not yet run
-     - not yet run
-     - \-
+     - 270.0 / 360.2 / 398.3
+     - 168.2 / 220.1 / 257.8
+     - route-w4-1
    * - ``ctl_clk`` register latency, min / mean / max (ps)
-     - not yet run
-     - not yet run
-     - \-
+     - 348.5 / 377.6 / 397.5
+     - 205.1 / 224.5 / 244.7
+     - route-w4-1
    * - ``ctl_clk`` mean less ``core_clk`` mean (ps, at most 30)
-     - not yet run
-     - not yet run
-     - \-
+     - 17.4
+     - 4.4
+     - route-w4-1
 
 In scan shift both clocks run at 10 ns, in phase.
 
@@ -283,5 +283,6 @@ both loaded, the fast view would get the slow clock-to-output, which hides
 hold at the chip. The views are written from ``constraints/tct_views.sdc``,
 which reads the functional constraints without their driving cells,
 because the timing model counts a driving cell into every arc from an
-input, the clock ports included (about 25 ps). The views have not yet been
-written from a routed database (run: not yet run).
+input, the clock ports included (about 25 ps). ``make views`` wrote them
+from the routed database of run route-w4-1; they are build results and are
+not committed.
