@@ -320,7 +320,6 @@ module tct_gen #(
 
     logic                 head_stage;
     logic [SLOT_BITS-1:0] current;
-    logic [NSLOTS-1:0]    current_select;
     logic                 current_ipv6;
     logic [13:0]          current_last;
     logic [8:0]           beat_count;
@@ -395,25 +394,50 @@ module tct_gen #(
     // are copied here, so that no binary slot decode sits in front of the output registers.
     always_ff @(posedge head_clk) begin
         if (head_start) begin
-            current        <= head;
-            current_select <= NSLOTS'(1) << head;
-            current_ipv6   <= slot_ipv6[head];
-            current_last   <= slot_last[head];
+            current      <= head;
+            current_ipv6 <= slot_ipv6[head];
+            current_last <= slot_last[head];
         end
     end
+
+    // slot select, one copy per field slice
+    // A single select register fanned out to 584 mux inputs through six buffer levels and missed
+    // setup at the slow corner, so each 64-bit slice of the header, the tag and the partial sum
+    // gets its own copy. The keep stops synthesis from merging the equal registers again.
+    localparam int HEADER_SLICES = 8;
 
     logic [495:0] current_header;
     logic [71:0]  current_tag;
     logic [15:0]  current_partial;
 
+    for (genvar slice = 0; slice < HEADER_SLICES + 2; slice++) begin : g_select
+        logic [NSLOTS-1:0] current_select;
+
+        (* keep *)
+        always_ff @(posedge head_clk) begin
+            if (head_start)
+                current_select <= NSLOTS'(1) << head;
+        end
+    end
+
+    for (genvar slice = 0; slice < HEADER_SLICES; slice++) begin : g_header
+        localparam int LOW   = 64 * slice;
+        localparam int WIDTH = slice == HEADER_SLICES - 1 ? 496 - LOW : 64;
+
+        always_comb begin
+            current_header[LOW +: WIDTH] = '0;
+            for (int slot = 0; slot < NSLOTS; slot++)
+                current_header[LOW +: WIDTH] = current_header[LOW +: WIDTH]
+                                             | ({WIDTH{g_select[slice].current_select[slot]}} & slot_header[slot][LOW +: WIDTH]);
+        end
+    end
+
     always_comb begin
-        current_header  = '0;
         current_tag     = '0;
         current_partial = '0;
         for (int slot = 0; slot < NSLOTS; slot++) begin
-            current_header  = current_header | ({496{current_select[slot]}} & slot_header[slot]);
-            current_tag     = current_tag | ({72{current_select[slot]}} & slot_tag[slot]);
-            current_partial = current_partial | ({16{current_select[slot]}} & slot_partial[slot]);
+            current_tag     = current_tag | ({72{g_select[HEADER_SLICES].current_select[slot]}} & slot_tag[slot]);
+            current_partial = current_partial | ({16{g_select[HEADER_SLICES + 1].current_select[slot]}} & slot_partial[slot]);
         end
     end
 
