@@ -172,6 +172,66 @@ foreach feed $sram_feeds {
 }
 global_connect
 detailed_placement
+
+# Repeaters on long feeds to leaf buffers
+# Moving leaves to their registers and hanging the SRAMs on the tree stretch some feeds.
+# In route-w3-4 one level-3 buffer fed leaves up to 195 um away, and the transmit port
+# leaves at the core's corner came 127 ps after it at the fast corner, where wire delay
+# weighs most, which put their registers 53 ps from the port mean (47 ps allowed). Buffer
+# inputs more than 60 um from their driver are grouped within 40 um of each other, and
+# each group gets a BUFx12 halfway along its feed, so that no wire segment is long.
+set feed_groups {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK"} continue
+    lassign [$output getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > 60000} { lappend far [list $iterm $x $y $distance] }
+    }
+    # farthest first, each seed taking the far inputs within 40 um of it
+    set far [lsort -real -decreasing -index 3 $far]
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set members {}
+        set rest {}
+        foreach entry $far {
+            lassign $entry iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 40000} { lappend members $entry } else { lappend rest $entry }
+        }
+        lappend feed_groups [list $net $driver_x $driver_y $members]
+        set far $rest
+    }
+}
+set index 0
+foreach group $feed_groups {
+    lassign $group net driver_x driver_y members
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach entry $members {
+        lassign $entry iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins "[[$iterm getInst] getName]/A"
+    }
+    set count [llength $members]
+    set x [expr {($driver_x + $sum_x / $count) / 2000.0}]
+    set y [expr {($driver_y + $sum_y / $count) / 2000.0}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+        -location [list $x $y] -buffer_name clock_feed_$index -net_name clock_feed_$index
+    puts [format "post_cts: %d leaf feeds of %s buffered at (%.1f, %.1f)" $count [$net getName] $x $y]
+    incr index
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Clock gates balanced by their registers' mean arrival (gate_balance.tcl). On the tree
