@@ -609,7 +609,12 @@ tree is built of ``BUFx12`` with clock wires estimated on M5. The small
 its mean register latency lies within 10 ps of the ``core_clk`` mean at the
 slow corner, well inside the 30 ps that the crossings allow. The constraints
 are then read again, so that the port budgets count from the mean arrival of
-the built tree, and setup and hold are repaired at both corners. Clock
+the built tree, and setup and hold are repaired at both corners. Hold is
+repaired to 10 ps of margin after the tree and to 15 ps after global
+routing, since the routed wires took 11 ps off one repaired path in
+route-w3-4. Once the block is routed, the flow extracts it and puts a delay
+cell in front of every endpoint still under 3 ps of hold slack, then routes
+only those nets again. Clock
 gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.
@@ -630,7 +635,12 @@ at the typical corner, against 60 ps allowed.
 After the tree is built, two steps move the leaves to their registers. A
 buffer that drives registers only is moved to their centroid when it stands
 more than 15 um away, and registers still more than 30 um from their driver
-get a ``BUFx12`` of their own. Next, each register on a port path must lie
+get a ``BUFx12`` of their own. These moves and the SRAM feeds stretch some
+nets one level up. In route-w3-4 one level-3 buffer fed leaves up to 195 um
+away, and its wire alone put 127 ps between that buffer and the transmit
+leaves at the fast corner. So every buffer input more than 60 um from its
+driver now gets a ``BUFx12`` halfway along its feed, grouped with the inputs
+within 40 um of it. Next, each register on a port path must lie
 within 5% of the period (47 ps) of its clock's mean arrival at every corner.
 The flow aims at 25 ps, because the routed wires move a register by a few ps
 against the placement estimate. A port register that is off moves to a
