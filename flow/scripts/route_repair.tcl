@@ -1,12 +1,16 @@
-# Hold repair on the routed wires, sourced by final_setup.tcl
+# Setup and hold repair on the routed wires, sourced by final_setup.tcl
 #
-# Repair after global routing aims at 15 ps of hold margin, and the routed wires can
-# still take a few paths below zero (route-w3-4: one endpoint at -1.0 ps at the fast
-# corner). Here the routed database is extracted, and every endpoint with less than 3 ps
-# of hold slack gets delay cells in front of its pin. Only those cells move and only
-# their nets are routed again. A database with no such endpoint passes through unchanged.
+# Global-route wires misjudge the routed ones by some tens of ps: route-w3-4 was repaired
+# to -8.0 ps of setup on them and read -32.7 ps at sign-off, and one hold path lost 11 ps
+# to -1.0 ps. The routed database is therefore extracted here, with the same rules that
+# sign-off reads (on route-w3-4 both gave -32.7 ps and -1.04 ps). Setup is repaired by
+# threshold swaps and sizing only, so that no wire moves, and each endpoint with less
+# than 3 ps of hold slack gets delay cells in front of its pin. Only the changed cells
+# move, and only their nets are routed again. A database that meets both margins passes
+# through unchanged.
 
-set route_repair_margin 3.0
+set route_setup_margin 5.0
+set route_hold_margin 3.0
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -26,20 +30,53 @@ proc hold_misses {margin} {
     return $misses
 }
 
-set misses [hold_misses $route_repair_margin]
-utl::info FLW 970 "route repair: [llength $misses] endpoints under $route_repair_margin ps of hold slack"
+set block [ord::get_db_block]
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+utl::info FLW 970 [format "route repair: worst setup %.1f ps, worst hold %.1f ps on the routed wires" \
+    $setup_before $hold_before]
 
+# each cell's master and nets, to find what repair changed
+proc cell_signature {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] $nets]
+}
+set signatures {}
+foreach inst [$block getInsts] {
+    dict set signatures [$inst getName] [cell_signature $inst]
+}
+set started 0
+
+# setup
+# Pin swaps and new buffers would change wires, so only swaps to a faster threshold
+# and larger sizes are allowed.
+if {$setup_before < $route_setup_margin} {
+    if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
+    global_route -start_incremental
+    set started 1
+    repair_timing -setup -sequence vt_swap,sizeup -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_last_gasp -setup_margin $route_setup_margin -verbose
+}
+
+# hold
 # Delay cells beside each pin, enough for the miss and the margin. The delays are the fast
 # corner's with a light load, rounded down, so a chain errs on the long side. The same
 # cells take about three times as long at the slow corner, so a pin whose setup slack
 # would not cover that is left as it is.
+set misses [hold_misses $route_hold_margin]
 set delay_cells {{HB4xp67_ASAP7_75t_L 30.0} {HB3xp67_ASAP7_75t_L 24.0} {HB2xp67_ASAP7_75t_L 18.0}
                  {HB1xp67_ASAP7_75t_L 12.0}}
 set repairs {}
 foreach miss $misses {
     lassign $miss pin slack
     set name [get_full_name $pin]
-    set need [expr {$route_repair_margin - $slack}]
+    set need [expr {$route_hold_margin - $slack}]
     set chain {}
     set chain_delay 0.0
     while {$chain_delay < $need} {
@@ -57,42 +94,78 @@ foreach miss $misses {
     set setup_slack [expr {$setup_path eq "" ? 1e9 : [get_property $setup_path slack]}]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq "" || $setup_slack < 3.0 * $chain_delay + 10.0} {
-        utl::warn FLW 971 [format "route repair: %s at %.1f ps left as it is (setup slack %.1f ps)" \
+        utl::warn FLW 971 [format "route repair: %s at %.1f ps hold left as it is (setup slack %.1f ps)" \
             $name $slack $setup_slack]
         continue
     }
-    lappend repairs [list $pin $iterm $name $slack $chain]
+    lappend repairs [list $pin $name $slack $chain]
+}
+if {[llength $repairs] && !$started} {
+    global_route -start_incremental
+    set started 1
+}
+set index 0
+foreach repair $repairs {
+    lassign $repair pin name slack chain
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    foreach cell $chain {
+        insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name route_hold_$index -net_name route_hold_$index
+        incr index
+    }
+    utl::info FLW 972 [format "route repair: %s at %.1f ps hold gets %s" $name $slack [join $chain ", "]]
 }
 
-if {[llength $repairs]} {
-    set block [ord::get_db_block]
-    set setup_before [sta::worst_slack_cmd max]
-    remove_fillers
-    global_route -start_incremental
-
-    set index 0
-    foreach repair $repairs {
-        lassign $repair pin iterm name slack chain
-        lassign [$iterm getAvgXY] found x y
-        foreach cell $chain {
-            insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                -buffer_name route_hold_$index -net_name route_hold_$index
-            incr index
+# What repair changed. A threshold swap keeps the cell's layout (the kit's Vt flavors
+# differ only in the implant layer), so it needs neither a move nor new wires. New cells
+# and cells of another size move, and their nets are routed again, as is any net that
+# now reaches other pins.
+proc cell_size {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} size
+    return $size
+}
+set moved {}
+set unrouted {}
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $signatures $name]} {
+        lappend moved $inst
+        foreach iterm [$inst getITerms] { lappend unrouted [$iterm getNet] }
+        continue
+    }
+    set before [dict get $signatures $name]
+    set after [cell_signature $inst]
+    if {$before eq $after} continue
+    lassign $before master_before nets_before
+    lassign $after master_after nets_after
+    if {[cell_size $master_before] ne [cell_size $master_after]} {
+        utl::info FLW 975 "route repair: $name $master_before -> $master_after"
+        lappend moved $inst
+        foreach iterm [$inst getITerms] { lappend unrouted [$iterm getNet] }
+    } elseif {$master_before ne $master_after} {
+        incr swapped
+    }
+    foreach net_before $nets_before net_after $nets_after {
+        if {$net_before ne $net_after} {
+            foreach net_name [list $net_before $net_after] {
+                if {$net_name ne ""} { lappend unrouted [$block findNet $net_name] }
+            }
         }
-        utl::info FLW 972 [format "route repair: %s at %.1f ps gets %s" $name $slack [join $chain ", "]]
     }
+}
+utl::info FLW 976 "route repair: $swapped threshold swaps, [llength $moved] cells new or resized"
 
-    # insert_buffer appends a number to each name
-    set repaired {}
-    foreach inst [$block getInsts] {
-        if {[string match route_hold_* [$inst getName]]} { lappend repaired $inst }
-    }
-
-    # only the new cells move
+if {[llength $unrouted]} {
+    # only new and resized cells move
+    set free {}
+    foreach inst $moved { dict set free [$inst getName] 1 }
+    remove_fillers
     set statuses {}
     foreach inst [$block getInsts] {
-        if {[string match route_hold_* [$inst getName]]} continue
+        if {[dict exists $free [$inst getName]]} continue
         set status [$inst getPlacementStatus]
         if {$status in {PLACED SUGGESTED}} {
             dict set statuses [$inst getName] $status
@@ -105,22 +178,18 @@ if {[llength $repairs]} {
     }
     check_placement -verbose
 
-    # the nets of the new cells are routed again
     set cleared 0
-    foreach inst $repaired {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
+    foreach net [lsort -unique $unrouted] {
+        if {$net eq "NULL" || $net eq "" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
         }
     }
     global_connect
     global_route -end_incremental
-    utl::info FLW 973 "route repair: [llength $repaired] delay cells, wires of $cleared nets destroyed"
+    utl::info FLW 973 "route repair: wires of $cleared nets destroyed"
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/6_repair_drc.rpt -verbose 1]
     detailed_route {*}$route_args
@@ -139,7 +208,9 @@ if {[llength $repairs]} {
     foreach corner {slow fast} {
         read_spef -corner $corner $repair_spef
     }
-    set left [hold_misses 0.0]
-    utl::info FLW 974 [format "route repair: %d endpoints still miss hold, worst setup %.1f -> %.1f ps" \
-        [llength $left] [expr {$setup_before * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    utl::info FLW 974 [format "route repair: worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps" \
+        $setup_before [expr {[sta::worst_slack_cmd max] * 1e12}] \
+        $hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]]
+} elseif {$started} {
+    global_route -end_incremental
 }
