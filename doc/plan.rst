@@ -612,9 +612,14 @@ are then read again, so that the port budgets count from the mean arrival of
 the built tree, and setup and hold are repaired at both corners. Hold is
 repaired to 10 ps of margin after the tree and to 15 ps after global
 routing, since the routed wires took 11 ps off one repaired path in
-route-w3-4. Once the block is routed, the flow extracts it and puts a delay
-cell in front of every endpoint still under 3 ps of hold slack, then routes
-only those nets again. Clock
+route-w3-4. Global-route wires also misjudged setup there, by 25 ps (-8.0
+ps repaired, -32.7 ps at sign-off). So once the block is routed, the flow
+extracts it with the rules that sign-off reads, repairs setup to 5 ps of
+slack by threshold swaps and larger sizes only, and puts delay cells in
+front of every endpoint still under 3 ps of hold slack. Only the new and
+resized cells move and only their nets are routed again. A threshold swap
+needs no new wire, since the kit's flavors of a cell differ only in their
+implant layer. Clock
 gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.
