@@ -101,7 +101,8 @@ dont_touch. Repair can then only size cells on the patch and buffer nets
 that the patch touched. A frozen cell on a touched net must stay free,
 because the resizer stops (RSZ-3006) when it has to buffer in front of a
 dont_touch pin. A hold miss on an untouched frozen
-path is left as it was, because mending it would change frozen cells. The
+path is left as it was at this step, because mending it would change frozen
+cells. The
 repair cells are legalized with the same locks, and their nets are routed
 again.
 
@@ -120,7 +121,12 @@ The router works on the whole block even when only a few nets changed. At
 4 threads each of its first three passes took about 30 minutes on the
 trial, with 27 GB of memory at the peak, so an ECO route costs about as
 much as the block's own. The flow's own ``do-6_report`` and
-``do-gds`` write the final database, netlist, parasitics and GDS.
+``do-gds`` write the final database, netlist, parasitics and GDS. The final
+report runs the same repair on the extracted routed wires as the frozen
+block does (``flow/scripts/route_repair.tcl``), so any setup or hold miss
+left by the patch or carried over from the frozen layout gets threshold
+swaps, larger sizes or delay cells there. These may touch frozen cells, and
+they count among the ECO's resized and added cells.
 
 Limits of the method
 --------------------
