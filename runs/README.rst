@@ -284,6 +284,26 @@ recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` (rou
      - 684 (third pass)
      - \-
      - `eco-layout-1 <eco-layout-1.rst>`_
+   * - eco-layout-2
+     - ECO edit of route-w3-4, routed to 0 violations; final report stopped by hand
+     - +57.3 (flow estimate)
+     - \-
+     - 33
+     - -62.4 (flow estimate, scan enable pins)
+     - \-
+     - 0
+     - \-
+     - `eco-layout-2 <eco-layout-2.rst>`_
+   * - cts-w3-10
+     - clock tree trial on the placement of route-w3-5, long feeds buffered after the leaf lifts; not kept
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `cts-w3-10 <cts-w3-10.rst>`_
    * - eco-function-1
      - bench, coverage, mutants of the DF and Identification ECO's patched copy
      - \-
