@@ -617,9 +617,9 @@ ps repaired, -32.7 ps at sign-off). So once the block is routed, the flow
 extracts it with the rules that sign-off reads, repairs setup to 5 ps of
 slack by threshold swaps and larger sizes only, and puts delay cells in
 front of every endpoint still under 3 ps of hold slack. Only the new and
-resized cells move and only their nets are routed again. A threshold swap
-needs no new wire, since the kit's flavors of a cell differ only in their
-implant layer. Clock
+resized cells move, and the nets of every changed cell are routed again.
+A threshold swap needs no move, since the kit's flavors of a cell differ
+only in their implant layer, but the swap drops part of its nets' wires. Clock
 gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.

@@ -4,9 +4,9 @@
 # to -8.0 ps of setup on them and read -32.7 ps at sign-off, and one hold path lost 11 ps
 # to -1.0 ps. The routed database is therefore extracted here, with the same rules that
 # sign-off reads (on route-w3-4 both gave -32.7 ps and -1.04 ps). Setup is repaired by
-# threshold swaps and sizing only, so that no wire moves, and each endpoint with less
-# than 3 ps of hold slack gets delay cells in front of its pin. Only the changed cells
-# move, and only their nets are routed again. A database that meets both margins passes
+# threshold swaps and sizing only, so that few wires change, and each endpoint with less
+# than 3 ps of hold slack gets delay cells in front of its pin. Only new and resized
+# cells move, and only the nets of changed cells are routed again. A database that meets both margins passes
 # through unchanged.
 
 set route_setup_margin 5.0
@@ -119,9 +119,10 @@ foreach repair $repairs {
 }
 
 # What repair changed. A threshold swap keeps the cell's layout (the kit's Vt flavors
-# differ only in the implant layer), so it needs neither a move nor new wires. New cells
-# and cells of another size move, and their nets are routed again, as is any net that
-# now reaches other pins.
+# differ only in the implant layer), so it needs no move. Its nets still lose wires: in
+# route-w3-5 the four swapped cells left 8 nets open at sign-off, because the swap
+# under incremental global routing drops part of their routing. So the nets of every
+# changed cell are routed again, and new cells and cells of another size also move.
 proc cell_size {master} {
     regsub {_ASAP7_75t_(L|R|SL)$} $master {} size
     return $size
@@ -147,6 +148,7 @@ foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] { lappend unrouted [$iterm getNet] }
     } elseif {$master_before ne $master_after} {
         incr swapped
+        foreach iterm [$inst getITerms] { lappend unrouted [$iterm getNet] }
     }
     foreach net_before $nets_before net_after $nets_after {
         if {$net_before ne $net_after} {
