@@ -6,8 +6,8 @@
 # sign-off reads (on route-w3-4 both gave -32.7 ps and -1.04 ps). Setup is repaired by
 # threshold swaps and sizing only, so that few wires change, and each endpoint with less
 # than 3 ps of hold slack gets delay cells in front of its pin. Only new and resized
-# cells move, and only the nets of changed cells are routed again. A database that meets both margins passes
-# through unchanged.
+# cells move, and only the nets of changed cells are routed again. A database that
+# meets both margins passes through unchanged.
 
 set route_setup_margin 5.0
 set route_hold_margin 3.0
