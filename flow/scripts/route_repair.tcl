@@ -1,13 +1,13 @@
-# Setup and hold repair on the routed wires, sourced by final_setup.tcl
+# Timing and slew repair on the routed wires, sourced by final_setup.tcl
 #
 # Global-route wires misjudge the routed ones by some tens of ps: route-w3-4 was repaired
 # to -8.0 ps of setup on them and read -32.7 ps at sign-off, and one hold path lost 11 ps
 # to -1.0 ps. The routed database is therefore extracted here, with the same rules that
 # sign-off reads (on route-w3-4 both gave -32.7 ps and -1.04 ps). Setup is repaired by
-# threshold swaps and sizing only, so that few wires change, and each endpoint with less
-# than 3 ps of hold slack gets delay cells in front of its pin. Only new and resized
-# cells move, and only the nets of changed cells are routed again. A database that
-# meets both margins passes through unchanged.
+# threshold swaps and sizing only, so that few wires change, slew and capacitance by the
+# usual buffering, and each endpoint with less than 3 ps of hold slack gets delay cells
+# in front of its pin. Only new and resized cells move, and only the nets of changed
+# cells are routed again. A database that meets every margin passes through unchanged.
 
 set route_setup_margin 5.0
 set route_hold_margin 3.0
@@ -51,15 +51,29 @@ foreach inst [$block getInsts] {
 }
 set started 0
 
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# slew and capacitance
+# In route-w3-5 a reset fan-out net of 86 loads, repaired on global-route wires, reached
+# 356 ps of slew at the slow corner against 320 ps on the routed ones.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 977 "route repair: $electrical slew and capacitance violations on the routed wires"
+if {$electrical} {
+    global_route -start_incremental
+    set started 1
+    repair_design -slew_margin 10 -cap_margin 10
+}
+
 # setup
 # Pin swaps and new buffers would change wires, so only swaps to a faster threshold
 # and larger sizes are allowed.
-if {$setup_before < $route_setup_margin} {
-    if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
-        set_dont_use $::env(DONT_USE_CELLS)
+if {[sta::worst_slack_cmd max] * 1e12 < $route_setup_margin} {
+    if {!$started} {
+        global_route -start_incremental
+        set started 1
     }
-    global_route -start_incremental
-    set started 1
     repair_timing -setup -sequence vt_swap,sizeup -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -skip_last_gasp -setup_margin $route_setup_margin -verbose
 }
