@@ -614,12 +614,12 @@ repaired to 10 ps of margin after the tree and to 15 ps after global
 routing, since the routed wires took 11 ps off one repaired path in
 route-w3-4. Global-route wires also misjudged setup there, by 25 ps (-8.0
 ps repaired, -32.7 ps at sign-off). So once the block is routed, the flow
-extracts it with the rules that sign-off reads, repairs setup to 5 ps of
-slack by threshold swaps and larger sizes only, and puts delay cells in
-front of every endpoint still under 3 ps of hold slack. Only the new and
-resized cells move, and the nets of every changed cell are routed again.
-A threshold swap needs no move, since the kit's flavors of a cell differ
-only in their implant layer, but the swap drops part of its nets' wires. Clock
+extracts it with the rules that sign-off reads and repairs setup to 5 ps of
+slack by threshold swaps alone. The kit's flavors of a cell differ only in
+their implant layer, so a swap keeps every wire. New or resized cells would
+need their nets routed again, and a detailed route inside the final report
+did not converge (route-w3-5), so hold, slew and capacitance are only
+reported at that point. Clock
 gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.
