@@ -491,16 +491,28 @@ repair_timing_helper
 foreach inst $held_insts { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 
+# A frozen cell keeps its place, so a new size of another footprint is set back; it
+# overlapped a neighbour in the legalizer below on route-w3-5. A threshold swap keeps the
+# footprint and stays.
 set repaired {}
+set set_back 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $frozen_insts $name] && ![dict exists $new_names $name]} {
         dict set new_names $name 1
         lappend repaired $inst
     } elseif {[dict exists $frozen_insts $name] && [dict get $frozen_insts $name] ne [[$inst getMaster] getName]} {
+        set frozen_master [dict get $frozen_insts $name]
+        regsub {_ASAP7_75t_(L|R|SL)$} $frozen_master {} frozen_size
+        regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} new_size
+        if {$frozen_size ne $new_size} {
+            $inst swapMaster [[ord::get_db] findMaster $frozen_master]
+            incr set_back
+        }
         lappend repaired $inst
     }
 }
+utl::info FLW 967 "ECO: $set_back resized frozen cells set back to their frozen size"
 set statuses [lock_frozen $block $new_names]
 detailed_placement
 unlock_frozen $block $statuses
