@@ -10,6 +10,10 @@ propagated clocks from the clock tree on. Routed runs give sign-off's own figure
 parasitics. Hold is at the fast corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
 that the run did not produce. ``runs/signoff.csv`` holds the figures of the last
 recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` (route-w3-4).
+Hold buffers are the cells named ``hold*`` in the final database. Until route-w3-4 the
+column took the sum of the resizer's ``RSZ-0032`` lines instead, which leave out part of
+the cells once the HB delay cells are in use: route-w3-1 and route-w3-4 were first given
+as 1,878 and 1,782 and hold 3,553 and 4,668.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +242,7 @@ recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` (rou
      - GDS; whole sign-off run, SIGNOFF FAIL (frozen RTL, scan reorder)
      - -55.9
      - -0.419
-     - 1,878
+     - 3,553
      - -4.2
      - 0 (global route)
      - 0
@@ -268,7 +272,7 @@ recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` (rou
      - GDS; whole sign-off run of record (--record), SIGNOFF FAIL on stale pending rows, 5 items now pending
      - -32.7
      - -0.126
-     - 1,782
+     - 4,668
      - -1.0
      - 0 (global route)
      - 0

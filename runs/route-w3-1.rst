@@ -54,9 +54,9 @@ clocks open. The failures, with their causes:
    * - M4 spacing at the way macros
      - 2
      - 0 (the gaps work; the pending row must go)
-   * - hold buffers placed
+   * - hold buffers placed (cells named ``hold*``; first given as 1,878 from the log)
      - 16,145
-     - 1,878
+     - 3,553
    * - placed cells, cell area
      - 73,617, 10,257 um2
      - 61,116, 9,457 um2 (54.4% with the macros)

@@ -40,6 +40,10 @@ Flow
      - about 100
      -
 
+The hold buffer counts in this table are the resizer's log lines, which leave
+out part of the HB delay cells. The final database holds 4,668 cells named
+``hold*``.
+
 Sign-off
 --------
 
@@ -63,10 +67,10 @@ spacing, signal slew, scan port buffers, clock slew, slow-corner port skew).
      - -6.9 ps
      - -4.2 ps
      - -1.0 ps, 1 endpoint (+14.1 slow, +8.5 typical)
-   * - hold buffers
+   * - hold buffers (cells named ``hold*``)
      - 16,145
-     - 1,878
-     - 1,782
+     - 3,553
+     - 4,668
    * - clock slew, typical (60 ps)
      - 80.3 ps
      - 72.4 ps
