@@ -122,11 +122,8 @@ The router works on the whole block even when only a few nets changed. At
 trial, with 27 GB of memory at the peak, so an ECO route costs about as
 much as the block's own. The flow's own ``do-6_report`` and
 ``do-gds`` write the final database, netlist, parasitics and GDS. The final
-report runs the same repair on the extracted routed wires as the frozen
-block does (``flow/scripts/route_repair.tcl``), so any setup or hold miss
-left by the patch or carried over from the frozen layout gets threshold
-swaps, larger sizes or delay cells there. These may touch frozen cells, and
-they count among the ECO's resized and added cells.
+report extracts the routed wires and logs their worst setup and hold
+and their slew and capacitance violations, as for the frozen block.
 
 Limits of the method
 --------------------

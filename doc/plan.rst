@@ -613,13 +613,14 @@ the built tree, and setup and hold are repaired at both corners. Hold is
 repaired to 10 ps of margin after the tree and to 15 ps after global
 routing, since the routed wires took 11 ps off one repaired path in
 route-w3-4. Global-route wires also misjudged setup there, by 25 ps (-8.0
-ps repaired, -32.7 ps at sign-off). So once the block is routed, the flow
-extracts it with the rules that sign-off reads and repairs setup to 5 ps of
-slack by threshold swaps alone. The kit's flavors of a cell differ only in
-their implant layer, so a swap keeps every wire. New or resized cells would
-need their nets routed again, and a detailed route inside the final report
-did not converge (route-w3-5), so hold, slew and capacitance are only
-reported at that point. Clock
+ps repaired, -32.7 ps at sign-off). Once the block is routed, the flow
+extracts it with the rules that sign-off reads and logs the worst setup and
+hold and the slew and capacitance violations, so a run shows its sign-off
+timing before sign-off. It repairs nothing there. Threshold swaps at that
+point left the swapped cells' nets open in the GDS, and a detailed route
+inside the final report did not converge (route-w3-5). A repair on the
+routed wires needs a stage of its own that routes in a fresh session, as
+the ECO's does. Clock
 gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.
