@@ -121,9 +121,7 @@ The router works on the whole block even when only a few nets changed. At
 4 threads each of its first three passes took about 30 minutes on the
 trial, with 27 GB of memory at the peak, so an ECO route costs about as
 much as the block's own. The flow's own ``do-6_report`` and
-``do-gds`` write the final database, netlist, parasitics and GDS. The final
-report extracts the routed wires and logs their worst setup and hold
-and their slew and capacitance violations, as for the frozen block.
+``do-gds`` write the final database, netlist, parasitics and GDS.
 
 Limits of the method
 --------------------

@@ -613,14 +613,13 @@ the built tree, and setup and hold are repaired at both corners. Hold is
 repaired to 10 ps of margin after the tree and to 15 ps after global
 routing, since the routed wires took 11 ps off one repaired path in
 route-w3-4. Global-route wires also misjudged setup there, by 25 ps (-8.0
-ps repaired, -32.7 ps at sign-off). Once the block is routed, the flow
-extracts it with the rules that sign-off reads and logs the worst setup and
-hold and the slew and capacitance violations, so a run shows its sign-off
-timing before sign-off. It repairs nothing there. Threshold swaps at that
-point left the swapped cells' nets open in the GDS, and a detailed route
-inside the final report did not converge (route-w3-5). A repair on the
-routed wires needs a stage of its own that routes in a fresh session, as
-the ECO's does. Clock
+ps repaired, -32.7 ps at sign-off), and the last misses of a routed run
+want a repair on the routed wires. That repair needs a stage of its own,
+which routes its changes in a fresh session as the ECO's stage does. Tried
+inside the final report (route-w3-5), it failed: extracting the wires there,
+before the final database is written, re-encodes them and drops the
+router's patches (sign-off then found 8 wires missing from the GDS and some
+26,000 DRC markers), and a detailed route there did not converge. Clock
 gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.

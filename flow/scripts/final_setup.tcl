@@ -5,5 +5,3 @@
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 
-# timing and slew on the routed wires
-source [file join [file dirname [info script]] routed_timing.tcl]
