@@ -123,7 +123,7 @@ the late ones (``u_gen.tx_axis_tkeep[16]``), now also at the slow corner,
 and the clock slew pin and the slew net were not traced further.
 
 Own checks on the same database: the views were written, scan shift passes
-on all 16 chains (11,075 flops), the reset check passes, each check rejects
+on all 16 chains, the reset check passes, each check rejects
 its bad input, and ``check_targets`` fails on the three clock targets above.
 Utilization 55.2% by the plan's definition (52.2% at floorplan), SLVT 4.7% of
 64,859 cells, no block metal on the 989 reserved M7 tracks, pins on their
