@@ -7,81 +7,81 @@ back against a hashed table of expectations. Per stream it counts good, lost, re
 mismatched, corrupted and MAC-errored frames and keeps their latency. It is one flat ASAP7 block,
 `tct`, clocked at 1.0625 GHz, with 14 SRAM macros at the chosen three table ways.
 
-![routed layout of route-w3-4](runs/route-w3-4-routed.png)
+![routed layout of route-w3-5](runs/route-w3-5-routed.png)
 
-The picture is the routed layout of run route-w3-4 (macros labelled, cells, signal wires, no
+The picture is the routed layout of run route-w3-5 (macros labelled, cells, signal wires, no
 power grid).
 
 ## Targets and results
 
 **The design is not signed off.** The sign-off run of record is `signoff run
-signoff/tct.toml --record` on run route-w3-4: the RTL frozen at commit `211b897` with the
-setup and receive-state changes made since (each with its reason in its commit), the flow of
-commit `5e56684`, both modes at the slow, typical and fast corners with extracted parasitics.
-It ended SIGNOFF FAIL with 24 checks passed. Most of the failures were pending rows of the
-previous layout under which nothing fails any more. What fails on this layout stands in
-`signoff/pending` with its figure and cause: setup -32.7 ps at 15 endpoints, hold -1.0 ps at
-one endpoint, port registers 49.3 and 52.6 ps from the mean at the typical and fast corners,
-and four clock targets of the plan that `scripts/check_targets.tcl` measures. With that list, the
-slack, clocks, electrical and routing groups run again end open on slack and clocks only. No `make
-signoff` from an empty build folder has been run end to end; the layout was built in steps
-from committed files (runs/route-w3-4.rst). Figures that rest on the SRAMs' typical-only
-views are estimates.
+signoff/tct.toml --record` on run route-w3-5, which `make signoff` built in a clean clone from
+an empty build folder at commit `7783dab` (the RTL frozen at `211b897` with the changes made
+since, each with its reason in its commit). Its final report was written again from the same
+routed database at commit `8fb9268`, after a repair stage inside the final report had been tried
+and dropped (runs/route-w3-5.rst). Both modes were timed at the slow, typical and fast corners
+with extracted parasitics. The run ended SIGNOFF OPEN: 25 checks passed, and slack, clocks and
+electrical are open on the rows of `signoff/pending`, each with its figure and cause. Figures
+that rest on the SRAMs' typical-only views are estimates.
 
-| item | target | result (route-w3-4) |
+| item | target | result (route-w3-5) |
 |---|---|---|
-| setup, functional mode | 0 ps at 941 ps | -32.7 ps slow (15 endpoints, TNS -0.126 ns), +133.4 ps typical, +189.3 ps fast |
-| hold, functional mode | 0 ps | -1.0 ps fast (1 endpoint), +8.5 ps typical, +14.1 ps slow |
-| scan shift mode | 10 ns | setup +5.08 ns; hold as in the functional mode |
-| port registers from the clock mean | 47.05 ps | slow corner passes; 49.3 ps typical (17 of 832), 52.6 ps fast (67 of 832) |
-| clock slew at register pins | 60 ps, typical | 48.2 ps |
-| core_clk tree skew | 100 ps slow, 75 ps fast (plan) | 115.9 ps slow, 87.9 ps fast |
-| insertion delay, latest register | 400 ps slow (plan) | core_clk 428.0 ps (mean 369.4), ctl_clk 407.2 ps (mean 376.7) |
-| ctl_clk tree skew | 100 ps slow, 75 ps fast | 46.0 ps slow, 29.7 ps fast |
-| cells | about 50,000 | 56,286 after synthesis (52,617 logic); 64,167 placed, of which 1,782 hold buffers |
-| utilization (cells and macros over the core) | 52% at floorplan | 52.2% at floorplan, 55.1% final |
-| SLVT share | at most 25% | 5.5% |
+| setup, functional mode | 0 ps at 941 ps | -8.6 ps slow (2 endpoints, TNS -0.0125 ns), +141.6 ps typical, +174.8 ps fast |
+| hold, functional mode | 0 ps | +4.5 ps fast, +7.4 ps typical, +8.9 ps slow |
+| scan shift mode | 10 ns | setup +5.03 ns; hold +4.5 ps fast |
+| port registers from the clock mean | 47.05 ps | 47.7 ps slow (10 of 875), 50.1 ps typical (31), 52.0 ps fast (39); ctl_clk passes |
+| clock slew at register pins | 60 ps, typical | 67.6 ps at 1 of 11,075 pins |
+| signal slew | 320 ps | 47 pins over at the slow corner, 356 ps, all on one reset fan-out net |
+| core_clk tree skew | 100 ps slow, 75 ps fast (plan) | 108.7 ps slow, 80.9 ps fast |
+| ctl_clk tree skew | 100 ps slow, 75 ps fast (plan) | 46.2 ps slow, 34.6 ps fast |
+| insertion delay, latest register | 400 ps slow (plan) | core_clk 418.7 ps (mean 358.1), ctl_clk 385.6 ps (mean 368.0) |
+| cells | about 50,000 | 56,113 after synthesis (52,455 logic); 64,859 placed, of which 5,178 hold buffers |
+| utilization (cells and macros over the core) | 52% at floorplan | 52.2% at floorplan, 55.2% final |
+| SLVT share | at most 25% | 4.7% |
 | reserved M7 tracks | no block metal | none on the 989 tracks |
 | pins | sides and order of the plan | 583 west, 150 north, 33 south, in order |
 | core and die | fixed at freeze | core 185.598 x 241.920 um, die 189.918 x 246.240 um (46,765 um2) |
 | power on the workload | - | 119.7 mW at the typical corner: 111.9 mW the SRAMs (70 mW their stated 4 and 6 mW each, the rest their Liberty's own), 7.8 mW the cells (estimate) |
-| static IR drop | 3% per rail | VDD 2.81% (19.7 mV), VSS 2.49% (17.5 mV) |
+| static IR drop | 3% per rail | VDD 2.81% (19.7 mV), VSS 2.48% (17.4 mV) |
 | throughput | at most 3 cycles between inserts and lookups | 3 and 3, 0.45% refused |
-| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC deck 0 beyond the stock classes (44,298 stock markers); LVS passes |
+| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC deck 0 beyond the stock classes (44,646 stock markers); LVS passes |
 | bench, coverage, mutants, gate-level simulation | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
-| own checks | pass | views, scan shift (16 chains, 11,030 flops), reset check pass; check_targets fails on the four clock targets above; each check rejects its bad input |
+| own checks | pass | views, scan shift (16 chains), reset check pass; check_targets fails on the three core_clk targets above; each check rejects its bad input |
 
 ## Status
 
 Closed in this state: the specification with the cases of both plan reviews and of the ECO's
 review (`doc/design_review.rst`), the self-checking bench (12 runs, one of them two reset
 tests), constraints for both modes, the flow from RTL to GDS with the project's hooks, and the
-sign-off run of record above. Since route-w4-1 the setup paths of its report were changed in
-the RTL (statistics capture stage, registered clock-gate enables and stall in `u_gen`, a
-registered snapshot source in `u_sched`), the receive-state command got its bound, the scan
-chains are reordered by clock leaf with repeaters on long links (hold buffers 16,145 -> 1,782),
-the clock tree's leaves stand at their registers (clock slew 80.3 -> 48.2 ps), the way macros
-have gaps (M4 spacing clean) and the scan ports have buffers.
+sign-off run of record above. Since route-w3-4 the slot select register of `u_gen` has a copy
+per field slice (setup -32.7 -> -8.6 ps), long clock feeds to leaf buffers get a repeater
+halfway, and repair after global routing keeps 15 ps of hold margin (hold -1.0 -> +4.5 ps).
 
-The DF and Identification ECO passes its function checks on the patched copy
-(runs/eco-function-1.rst). Its layout stage (`make eco-synth`, `eco-layout`, `signoff-eco`) was
-started on route-w3-4's database and stopped in its detailed route (684 violations after the
-third pass), so no ECO layout exists yet (runs/eco-layout-1.rst). Release 1.0 has not
-been named, since neither level passes sign-off.
+The DF and Identification ECO passes its function checks on the patched copy of the current RTL
+(runs/eco-function-1.rst and `make eco-function`). Its layout stage routed to 0 violations on
+route-w3-4's database (runs/eco-layout-2.rst), but no ECO layout has a final database,
+sign-off, cell count or views yet. Release 1.0 has not been named, since neither level passes
+sign-off.
 
 Open:
 
-- Setup -32.7 ps: `u_gen.current_select[3]` fans out through six buffer levels into the
-  transmit data mux, launched 62 ps late behind the head clock gate. The select register wants
-  replicating per data slice.
-- Port registers 2 to 6 ps over the allowance at the typical and fast corners, and the core_clk
-  skew and insertion delay targets: the transmit registers that `tx_axis_tready` reaches sit
-  on the latest leaves of the tree (runs/route-w3-2.rst). An output register slice, so that
-  the port loads only flops beside the pins, or a clock group of their own is needed.
-- Hold -1.0 ps at one endpoint after repair at 10 ps on global-route wires; a 20 ps margin
-  made repair give up (route-w3-3).
-- The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,298
-  markers in 17 rules that stock blocks also break were not judged.
+- Setup -8.6 ps on one `ctl_clk` to `core_clk` command read path that carries three HB4 hold
+  cells placed for the fast corner. No repair on the routed wires exists yet: tried inside the
+  final report, its extraction re-encoded the wires and broke LVS and DRC, and its detailed
+  route did not converge (runs/route-w3-5.rst). It needs a stage of its own that routes in a
+  fresh session.
+- Port registers 0.7 to 5 ps over the allowance, the transmit registers at the north-west
+  corner. Three attempts missed (leaf moves and lifts, halfway repeaters on long feeds,
+  repeaters again after each lift in cts-w3-10); a feed of their own from the clock root, or an
+  output register slice, is still to try. The core_clk skew and insertion targets miss for the
+  same leaves.
+- Clock slew 67.6 ps at one register pin and signal slew on one reset fan-out net of 86 loads,
+  both new in route-w3-5 and not traced further.
+- Hold buffer counts before route-w3-5 were first taken from the resizer's log lines, which
+  leave out part of the HB cells. The final databases hold 3,553 (route-w3-1) and 4,668
+  (route-w3-4), not 1,878 and 1,782 (runs/README.rst).
+- The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,646
+  markers in rules that stock blocks also break were not judged.
 - The ECO's layout sign-off, its instance count against 2% of the frozen design, and a reset
   check with a lookup after a core reset (Plan design review, rows E2, E3, E6 and E10).
 
