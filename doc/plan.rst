@@ -1659,17 +1659,17 @@ row without a result names the run still to be made.
      - place-w3-2
    * - Worst setup and hold slack, routed, all modes and corners (ps)
      - at least 0
-     - setup -65.8 (slow, ``func``), hold -6.9 (fast); pending items
-     - route-w4-1, sign-off
+     - setup -8.6 (slow, ``func``, 2 endpoints), hold +4.5 (fast); setup pending
+     - route-w3-5, sign-off
    * - Cycles from the transmit timestamp to the acceptance of the first beat
      - fixed
      - 2 in every frame, with and without stalls
      - timestamp assertion of the testbench's transmit model, every run
    * - Total power (mW)
      - about 110 (estimate)
-     - 119.5, of which 111.9 are the SRAMs' stated figures (estimate)
-     - route-w4-1, sign-off
+     - 119.7, of which 111.9 are the SRAMs' stated figures (estimate)
+     - route-w3-5, sign-off
    * - Static IR drop, VDD and VSS
      - at most 3%
-     - 2.83% (19.8 mV), the worse rail
-     - route-w4-1, sign-off
+     - 2.81% (19.7 mV), the worse rail
+     - route-w3-5, sign-off
