@@ -653,10 +653,13 @@ nearby leaf of the same clock root (the pin or its clock gate) that is closer
 to the mean. A leaf whose port registers are all late takes its input from
 the net up the tree whose arrival brings them nearest the mean, and one whose
 port registers are all early gets a ``BUFx2`` ahead of it. This served the
-frozen RTL (worst 22.7 ps in cts-w3-9) but not the RTL changed after freeze,
-where ``tx_axis_tready`` reaches 467 flops of ``u_gen``: their leaves stand at
-the far end of the tree, and lifting them crowds one upstream net
-(route-w3-2).
+frozen RTL (worst 22.7 ps in cts-w3-9) but not the RTL changed after freeze.
+The transmit port registers sit at the north-west corner beside their pins,
+and a late leaf there is lifted to an ancestor near the middle of the core,
+which adds up to 195 um of wire. Buffering that feed again after the lift
+takes back what the lift gained (cts-w3-10), so in route-w3-5 these
+registers still lie 48 to 52 ps from the mean. They need a feed of their own
+from the root, faster than the tree's path to the corner.
 
 .. list-table::
    :header-rows: 1
