@@ -104,7 +104,10 @@ dont_touch pin. A hold miss on an untouched frozen
 path is left as it was at this step, because mending it would change frozen
 cells. The
 repair cells are legalized with the same locks, and their nets are routed
-again.
+again. A frozen cell that repair sized to another footprint is set back to
+its frozen size first, since it may not move: on route-w3-5's database one
+overlapped a neighbour and stopped the legalizer. A threshold swap keeps the
+footprint and stays.
 
 ``flow/scripts/eco_route.tcl`` then runs detailed routing, antenna repair
 with a detailed route after each round, fill and ``global_connect``, and
