@@ -19,7 +19,9 @@ signoff/tct.toml --record` on run route-w3-5, which `make signoff` built in a cl
 an empty build folder at commit `7783dab` (the RTL frozen at `211b897` with the changes made
 since, each with its reason in its commit). Its final report was written again from the same
 routed database at commit `8fb9268`, after a repair stage inside the final report had been tried
-and dropped (runs/route-w3-5.rst). Both modes were timed at the slow, typical and fast corners
+and dropped (runs/route-w3-5.rst). The sign-off run and the own checks were started by hand on
+that database, from the main checkout, so no single `make signoff` has yet run end to end. Both
+modes were timed at the slow, typical and fast corners
 with extracted parasitics. The run ended SIGNOFF OPEN: 25 checks passed, and slack, clocks and
 electrical are open on the rows of `signoff/pending`, each with its figure and cause. Figures
 that rest on the SRAMs' typical-only views are estimates.
