@@ -308,6 +308,16 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - \-
      - `eco-layout-2 <eco-layout-2.rst>`_
+   * - eco-layout-3
+     - ECO edit of route-w3-5, global route; detailed route restarted after DRT-1231, not finished
+     - +25.0 (flow estimate)
+     - \-
+     - 13
+     - -41.5 (flow estimate, frozen path)
+     - \-
+     - 9,642 (first pass of the second route)
+     - \-
+     - `eco-layout-3 <eco-layout-3.rst>`_
    * - cts-w3-10
      - clock tree trial on the placement of route-w3-5, long feeds buffered after the leaf lifts; not kept
      - \-

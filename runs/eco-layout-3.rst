@@ -34,3 +34,12 @@ sign-off ran, and went on after it.
    * - detailed route
      - wires of 2,175 nets beside new cells cleared; 8,748 violations after
        the first pass
+
+The first detailed route stopped at the start of its third pass with
+DRT-1231 on ``u_sched.receive_record[305]/SI``, a frozen scan input beside
+the new cells, as ``eco_route.tcl`` allows for: the wires of that pin's nets
+were cleared and the route started again (attempt 2, 9,642 violations after
+its first pass). That second route was still running when the session's
+runs were stopped, so this layout has no final database, GDS, sign-off,
+cell count or views. The edit stage with the set-back of resized frozen
+cells passed, which eco-layout-1 and eco-layout-2 had not needed.

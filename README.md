@@ -61,8 +61,9 @@ halfway, and repair after global routing keeps 15 ps of hold margin (hold -1.0 -
 
 The DF and Identification ECO passes its function checks on the patched copy of the current RTL
 (runs/eco-function-1.rst and `make eco-function`). Its layout stage routed to 0 violations on
-route-w3-4's database (runs/eco-layout-2.rst), but no ECO layout has a final database,
-sign-off, cell count or views yet. Release 1.0 has not been named, since neither level passes
+route-w3-4's database (runs/eco-layout-2.rst), and on route-w3-5's database it passed the edit
+and was in its second detailed route, after a DRT-1231 stop, when the runs ended
+(runs/eco-layout-3.rst). No ECO layout has a final database, sign-off, cell count or views yet. Release 1.0 has not been named, since neither level passes
 sign-off.
 
 Open:
