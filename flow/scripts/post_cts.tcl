@@ -96,23 +96,40 @@ foreach inst [$block getInsts] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
         if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
         lassign [$iterm getAvgXY] found x y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 > 30} { lappend far $iterm }
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > 30000} { lappend far [list $iterm $x $y $distance] }
     }
-    if {[llength $far]} { lappend far_groups [list $net $far] }
+
+    # Far registers can lie on opposite sides of their driver. In route-w3-5 one buffer
+    # at the centroid of four registers east of its driver and one 110 um west of it gave
+    # that one 67.6 ps of clock slew at the typical corner. The far registers are
+    # therefore grouped as the leaf clusters are, within 20 um of the farthest one.
+    set far [lsort -real -decreasing -index 3 $far]
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set members {}
+        set rest {}
+        foreach entry $far {
+            lassign $entry iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 20000} { lappend members $entry } else { lappend rest $entry }
+        }
+        lappend far_groups [list $net $members]
+        set far $rest
+    }
 }
 set index 0
 foreach group $far_groups {
-    lassign $group net far
+    lassign $group net members
     set sum_x 0.0
     set sum_y 0.0
     set pins {}
-    foreach iterm $far {
-        lassign [$iterm getAvgXY] found x y
+    foreach entry $members {
+        lassign $entry iterm x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         lappend pins "[[$iterm getInst] getName]/CLK"
     }
-    set count [llength $far]
+    set count [llength $members]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins $pins \
         -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
         -buffer_name clock_far_$index -net_name clock_far_$index
