@@ -37,7 +37,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: ci synth floorplan global-place place cts route finish signoff power-sources flow-logs flow-logs-bad check-layout check-layout-bad \
 	signoff-function signoff-early flow-clean views check-targets check-targets-bad \
-	scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad \
+	scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad reset-lookup-bad \
 	eco-synth eco-layout signoff-eco eco-count eco-count-bad eco-views
 
 # CI judges structure, not slack, so its placement runs without the timing and
@@ -78,7 +78,8 @@ power-sources:
 
 # Everything from a clean checkout to GDS, then sign-off and the project's own checks.
 # The own checks all run, and make fails at the end if any of them failed.
-OWN_CHECKS = views check-targets check-targets-bad scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad
+OWN_CHECKS = views check-targets check-targets-bad scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad \
+	reset-lookup-bad
 
 # The ECO follows on the frozen database whatever the frozen verdict, and make fails at
 # the end if any part failed. --record renews runs/signoff.csv from this run.
@@ -229,6 +230,15 @@ reset-xcheck-bad:
 		echo "reset check passed a lost reset"; exit 1; fi
 	@grep -q 's_axil_rvalid is x' $(RESET_WORK)/bad.log || { echo "lost reset not reported"; exit 1; }
 	@echo "reset check rejects the lost reset"
+
+# valid flops of the table that a core reset leaves unknown, seen only by the lookup after it
+reset-lookup-bad:
+	@mkdir -p $(RESET_WORK)
+	@if python3 scripts/reset_xcheck.py --ways $(TCT_WAYS) --work $(RESET_WORK)/lookup_bad \
+		--edit rtl/tct_table.sv tests/cases/reset_lookup_bad.sed > $(RESET_WORK)/lookup_bad.log 2>&1; then \
+		echo "reset check passed unknown valid bits"; exit 1; fi
+	@grep -q 'FAIL: duplicate (0x08c) is' $(RESET_WORK)/lookup_bad.log || { echo "unknown valid bits not reported"; exit 1; }
+	@echo "reset check rejects the unknown valid bits"
 
 # DF and Identification ECO: the frozen sources stay as they are, and the patch goes onto a copy
 ECO_SRC ?= $(ROOT)/build/eco/src
