@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 orfs_value = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: eco-src eco-function
+.PHONY: eco-src eco-function eco-reset-xcheck eco-reset-xcheck-bad
 
 .PHONY: ci synth floorplan global-place place cts route finish signoff power-sources flow-logs flow-logs-bad check-layout check-layout-bad \
 	signoff-function signoff-early flow-clean views check-targets check-targets-bad \
@@ -88,7 +88,7 @@ signoff: finish
 	status=0; \
 	signoff run signoff/tct.toml -D work=$(FLOW_WORK) --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) eco-src eco-synth eco-layout signoff-eco eco-views || status=1; \
+	$(MAKE) eco-src eco-reset-xcheck eco-reset-xcheck-bad eco-synth eco-layout signoff-eco eco-views || status=1; \
 	exit $$status
 
 flow-clean:
@@ -256,6 +256,19 @@ eco-src:
 eco-function: eco-src
 	signoff run signoff/tct_eco.toml -D eco_src=$(ECO_SRC) --only lock,design,bench,mutants,coverage \
 		--out $(ECO_WORK)/function -j 4
+
+# the reset check on the patched copy, and the same unknown valid bits there
+eco-reset-xcheck:
+	python3 scripts/reset_xcheck.py --source $(ECO_SRC) --ways $(TCT_WAYS) --work $(RESET_WORK)/eco
+
+eco-reset-xcheck-bad:
+	@mkdir -p $(RESET_WORK)
+	@if python3 scripts/reset_xcheck.py --source $(ECO_SRC) --ways $(TCT_WAYS) --work $(RESET_WORK)/eco_lookup_bad \
+		--edit rtl/tct_table.sv tests/cases/reset_lookup_bad.sed > $(RESET_WORK)/eco_lookup_bad.log 2>&1; then \
+		echo "reset check passed unknown valid bits in the patched copy"; exit 1; fi
+	@grep -q 'FAIL: duplicate (0x08c) is' $(RESET_WORK)/eco_lookup_bad.log || \
+		{ echo "unknown valid bits in the patched copy not reported"; exit 1; }
+	@echo "reset check rejects the unknown valid bits in the patched copy"
 
 # The patched copy's RTL is synthesized as the frozen one, then edited into the frozen
 # database

@@ -36,9 +36,28 @@ def kit_cells(files):
     return "".join(stubs), "".join(models)
 
 
+def rtl_file(name, source):
+    """A design file, taken from the source tree or else from the repository root
+
+    make eco-src lists the files of a copy inside the repository from the repository root. A
+    file outside the source tree stops the run, because it would check other RTL than asked.
+    """
+    path = Path(name)
+    if not path.is_absolute():
+        path = source / name if (source / name).is_file() else ROOT / name
+    path = path.resolve()
+    if not path.is_file():
+        sys.exit(f"FAIL: {name} of {source / 'design.json'} is not a file")
+    if source not in path.parents:
+        sys.exit(f"FAIL: {name} of {source / 'design.json'} lies outside {source}")
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True, help="folder for the netlist, models and logs")
+    parser.add_argument("--source", default=str(ROOT),
+                        help="source tree with design.json and rtl/, such as the ECO's patched copy")
     parser.add_argument("--ways", default="3", help="WAYS of the top")
     parser.add_argument("--edit", nargs=2, metavar=("FILE", "SED_SCRIPT"),
                         help="sed script applied to the copy of one RTL file")
@@ -48,15 +67,21 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # copy of the RTL
-    design = json.loads((ROOT / "design.json").read_text())
+    source = Path(args.source).resolve()
+    design_file = source / "design.json"
+    if not design_file.is_file():
+        sys.exit(f"FAIL: no design.json in {source}")
+    design = json.loads(design_file.read_text())
     copy = work / "rtl"
     shutil.rmtree(copy, ignore_errors=True)
     copy.mkdir()
     files = []
     for name in design["files"]:
-        target = copy / Path(name).name
-        shutil.copyfile(ROOT / name, target)
+        original = rtl_file(name, source)
+        target = copy / original.name
+        shutil.copyfile(original, target)
         files.append(target)
+    print(f"RTL from {source}")
     if args.edit:
         target = copy / Path(args.edit[0]).name
         if not target.is_file():
@@ -95,7 +120,7 @@ def main():
 
     lines = log.read_text().splitlines()
     for line in lines:
-        if line.startswith(("read", "FAIL")) or "samples" in line:
+        if line.startswith(("read", "frame", "FAIL")) or "samples" in line:
             print(line)
     verdicts = [line for line in lines if line.startswith("RESET XCHECK")]
     if verdicts != ["RESET XCHECK PASS"]:
