@@ -384,5 +384,12 @@ patched RTL, each of which fails that run (run eco-function-1).
        reset, are not seen there.
      - note
      - None in the design. A hit needs a valid way, which reset clears.
-     - A reset check with a lookup right after a core reset, not written
-     - open
+     - ``make reset-xcheck`` and ``make eco-reset-xcheck`` (run
+       eco-xcheck-1). After a core reset alone, a 64-byte IPv4 frame is
+       taken at the third ``core_clk`` edge and misses. Every control output
+       stays known, and the stream's record reads duplicate 1 and its
+       cleared values, with ``BAD_TAG`` and ``RX_DISCARD`` at 0. Valid flops
+       left unknown by reset fail both copies, while the bench without the
+       lookup passed them on the frozen RTL. Only a miss is run, on
+       generic gates.
+     - closed

@@ -348,3 +348,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `eco-trial-1 <eco-trial-1.rst>`_
+   * - eco-xcheck-1
+     - four-state reset check with a lookup after a core reset, frozen RTL and the ECO's patched copy
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `eco-xcheck-1 <eco-xcheck-1.rst>`_

@@ -85,8 +85,8 @@ Open:
   (route-w3-4), not 1,878 and 1,782 (runs/README.rst).
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,646
   markers in rules that stock blocks also break were not judged.
-- The ECO's layout sign-off, its instance count against 2% of the frozen design, and a reset
-  check with a lookup after a core reset (Plan design review, rows E2, E3, E6 and E10).
+- The ECO's layout sign-off and its instance count against 2% of the frozen design (Plan design
+  review, rows E2, E3 and E6).
 
 ## Using the repository
 
@@ -111,7 +111,8 @@ and the pin order file under `build/views/`), `make check-targets` (utilization,
 block metal on the reserved M7 tracks, skew and insertion delay of both trees against the plan's targets, pin sides and order),
 `make scan-shift` (a shift simulation through all 16 chains of the final netlist), `make scan-order-bad`
 (the scan reorder's own function check, shown to stop on a moved input) and
-`make reset-xcheck` (no control output unknown after reset). It then builds the ECO on the
+`make reset-xcheck` (no control output unknown after reset, and a frame looked up right after a
+core reset with its stream's record read back known). It then builds the ECO on the
 frozen database and signs it off (below), and fails at the end if any part failed. The block is
 one flat level, so its flat timing is `signoff`'s own and no separate flat timing run exists.
 
@@ -119,7 +120,8 @@ The DF and Identification ECO (Gniezno-TCT plan, section DF and Identification E
 frozen files alone. Its RTL, model and bench changes are the patch `eco/tct_eco.patch`.
 `make eco-src` copies the sources to `build/eco/src` (or `ECO_SRC`) and applies the patch there,
 failing on any reject, and `make eco-function` runs the function checks on that copy through
-`signoff/tct_eco.toml`.
+`signoff/tct_eco.toml`. `make eco-reset-xcheck` runs the reset check on the copy's RTL, and
+`make signoff` runs it with its bad input before the ECO's synthesis.
 
 The ECO is laid into the frozen routed database, not run through the flow again
 (`doc/eco_layout.rst`). After `make eco-src` has written the patched copy, `make eco-synth`
