@@ -88,7 +88,8 @@ signoff: finish
 	status=0; \
 	signoff run signoff/tct.toml -D work=$(FLOW_WORK) --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) eco-src eco-reset-xcheck eco-reset-xcheck-bad eco-synth eco-layout signoff-eco eco-views || status=1; \
+	$(MAKE) eco-src eco-synth eco-layout signoff-eco eco-views || status=1; \
+	$(MAKE) -k eco-reset-xcheck eco-reset-xcheck-bad || status=1; \
 	exit $$status
 
 flow-clean:
