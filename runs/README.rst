@@ -328,6 +328,16 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `cts-w3-10 <cts-w3-10.rst>`_
+   * - grt-w3-1
+     - clock tree and global route trial on the placement of route-w3-5, far groups by location, repair margins
+     - +2.68 (flow estimate)
+     - 0.0
+     - \-
+     - +0.53 (flow estimate)
+     - 0
+     - \-
+     - \-
+     - `grt-w3-1 <grt-w3-1.rst>`_
    * - eco-function-1
      - bench, coverage, mutants of the DF and Identification ECO's patched copy
      - \-
