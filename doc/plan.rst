@@ -613,7 +613,16 @@ the built tree, and setup and hold are repaired at both corners. Hold is
 repaired to 10 ps of margin after the tree and to 15 ps after global
 routing, since the routed wires took 11 ps off one repaired path in
 route-w3-4. Global-route wires also misjudged setup there, by 25 ps (-8.0
-ps repaired, -32.7 ps at sign-off), and the last misses of a routed run
+ps repaired, -32.7 ps at sign-off), and in route-w3-5 by 8.7 ps (+0.05 ps
+repaired, -8.6 ps at sign-off). Repair after global routing therefore aims
+at 15 ps of setup slack, and its hold repair adds no cell that takes a path
+below that. The same repair keeps 20% of the 320 ps slew limit free and
+splits nets of more than 64 loads. In route-w3-5 a reset fan-out net of 86
+loads from one buffer, spread over 30 um, read 356 ps at its far loads
+after routing though its estimate had passed with 10% margin. The SRAM
+write data of ``u_stats`` has narrow setup and hold windows at once, so
+the setup margin leaves its hold repair little room (+0.5 ps in the stage
+report of trial grt-w3-1). The last misses of a routed run
 want a repair on the routed wires. That repair needs a stage of its own,
 which routes its changes in a fresh session as the ECO's stage does. Tried
 inside the final report (route-w3-5), it failed: extracting the wires there,
@@ -640,7 +649,10 @@ at the typical corner, against 60 ps allowed.
 After the tree is built, two steps move the leaves to their registers. A
 buffer that drives registers only is moved to their centroid when it stands
 more than 15 um away, and registers still more than 30 um from their driver
-get a ``BUFx12`` of their own. These moves and the SRAM feeds stretch some
+get a ``BUFx12`` of their own, one for each group within 20 um of each other.
+A single buffer for all of a leaf's far registers stood between registers on
+opposite sides of it in route-w3-5 and drove one of them over 115 um of wire
+(67.6 ps of clock slew at the typical corner). These moves and the SRAM feeds stretch some
 nets one level up. In route-w3-4 one level-3 buffer fed leaves up to 195 um
 away, and its wire alone put 127 ps between that buffer and the transmit
 leaves at the fast corner. So every buffer input more than 60 um from its
