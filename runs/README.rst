@@ -9,7 +9,7 @@ mode, read with the sign-off SDC, with ideal clocks and placement parasitics up 
 propagated clocks from the clock tree on. Routed runs give sign-off's own figures from extracted
 parasitics. Hold is at the fast corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
 that the run did not produce. ``runs/signoff.csv`` holds the figures of the last
-recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` (route-w3-5).
+recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` (route-w3-6).
 Hold buffers are the cells named ``hold*`` in the final database. Until route-w3-4 the
 column took the sum of the resizer's ``RSZ-0032`` lines instead, which leave out part of
 the cells once the HB delay cells are in use: route-w3-1 and route-w3-4 were first given
@@ -288,6 +288,16 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,052
      - `route-w3-5 <route-w3-5.rst>`_
+   * - route-w3-6
+     - GDS from one clean make signoff; whole sign-off run of record (--record), SIGNOFF FAIL on stale pending rows, open on slack and 1 port register
+     - -6.4
+     - -0.0064
+     - 5,212
+     - +6.5
+     - 0 (global route)
+     - 0
+     - 10,107
+     - `route-w3-6 <route-w3-6.rst>`_
    * - eco-layout-1
      - ECO edit of route-w3-4, global route, 3 detailed-route passes; stopped (memory)
      - +57.3 (flow estimate)

@@ -2,16 +2,16 @@ name,figure,value
 tct,bench_insert_cycles,3
 tct,bench_lookup_cycles,3
 tct,bench_refused_pct,0.45
-tct,cell_area_um2,10052.3
+tct,cell_area_um2,10107.2
 tct,core_area_um2,44899.9
 tct,die_area_um2,46765.4
 tct,excepted_endpoints,4
 tct,exceptions,5
-tct,hold_slack_ns,0.004511
+tct,hold_slack_ns,0.006542
 tct,max_delays_ns,0.941
 tct,period_ns,0.941
-tct,power_mw,119.673
-tct,setup_slack_ns,-0.008641
+tct,power_mw,119.677
+tct,setup_slack_ns,-0.006388
 tct,synth_cells,56113
 tct,timed_endpoints,47876
-tct,wire_length_um,714461
+tct,wire_length_um,713565
