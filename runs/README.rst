@@ -298,6 +298,16 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,107
      - `route-w3-6 <route-w3-6.rst>`_
+   * - eco-layout-4
+     - ECO of route-w3-6 in the clean make signoff, routed with 5,379 router violations left; sign-off FAIL
+     - -68.2
+     - -0.3402
+     - 22
+     - -13.2
+     - \-
+     - 5,379 (router)
+     - \-
+     - `eco-layout-4 <eco-layout-4.rst>`_
    * - eco-layout-1
      - ECO edit of route-w3-4, global route, 3 detailed-route passes; stopped (memory)
      - +57.3 (flow estimate)

@@ -48,7 +48,13 @@ are estimates.
 | bench, coverage, mutants, gate-level simulation | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
 | own checks | pass | views, scan shift (16 chains), reset checks pass; check_targets fails on core_clk skew and insertion at the slow corner; each check rejects its bad input |
 
-ECO_RESULTS_PLACEHOLDER
+The ECO (eco-layout-4, built on route-w3-6's database in the same `make signoff`) ended SIGNOFF
+FAIL: setup -68.2 ps at 8 endpoints on a frozen path, hold -13.2 ps at the fast corner, 25 clock
+pins at 68.1 ps, the same port register, an equivalence check with 113 undecided registers, and
+no recorded row. Its detailed route was retried inside the session that had stopped on DRT-1231
+and never converged (5,379 router violations), so the layout is not taken as clean although
+sign-off's routing, DRC and LVS checks passed on it. `make eco-count` and the ECO's views did not
+run. Release 1.0 is not named.
 
 ## Status
 
@@ -72,6 +78,8 @@ Open:
   the rest of its gated clock's registers, behind a far-group buffer on a long feed. A clock
   gate of its own beside it is still to try. The core_clk skew and insertion targets of the plan
   miss at the slow corner (120.5 and 434.2 ps); the latest registers' feeds were not traced.
+- The ECO: its route retry must run in a fresh session from the edit's database, and
+  `make signoff-eco` must record; then the ECO's sign-off, cell count and views (runs/eco-layout-4.rst).
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,428 markers
   in rules that stock blocks also break were not judged.
 
