@@ -118,6 +118,7 @@ foreach inst [$block getInsts] {
     }
 }
 set index 0
+set lifted_far 0
 foreach group $far_groups {
     lassign $group net members
     set sum_x 0.0
@@ -130,13 +131,31 @@ foreach group $far_groups {
         lappend pins "[[$iterm getInst] getName]/CLK"
     }
     set count [llength $members]
+    set center_x [expr {$sum_x / $count}]
+    set center_y [expr {$sum_y / $count}]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins $pins \
-        -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+        -location [list [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}]] \
         -buffer_name clock_far_$index -net_name clock_far_$index
     incr index
+
+    # A group more than 60 um from its leaf buffer would also get a repeater on its feed
+    # below, two stages behind the leaf's other registers. In route-w3-6 such a register
+    # (u_rx.age_high_borrowed[0], 100 um away) came 65.5 ps after the port registers' mean
+    # at the slow corner. Its buffer therefore takes the leaf buffer's own input, one
+    # stage earlier.
+    set leaf [net_driver_inst $net]
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
+    set leaf_box [$leaf getBBox]
+    set leaf_distance [expr {abs($center_x - ([$leaf_box xMin] + [$leaf_box xMax]) / 2) + abs($center_y - ([$leaf_box yMin] + [$leaf_box yMax]) / 2)}]
+    if {$leaf_distance <= 60000} continue
+    set far_buffer [net_driver_inst [[[[lindex $members 0 0] getInst] findITerm CLK] getNet]]
+    set input [$far_buffer findITerm A]
+    $input disconnect
+    $input connect [[$leaf findITerm A] getNet]
+    incr lifted_far
 }
 detailed_placement
-puts "post_cts: $leaf_moves leaf buffers moved to their registers, [llength $far_groups] far register groups buffered"
+puts "post_cts: $leaf_moves leaf buffers moved to their registers, [llength $far_groups] far register groups buffered, $lifted_far fed from above their leaf"
 
 # SRAM clocks onto the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net that drives
