@@ -88,7 +88,8 @@ signoff: finish
 	status=0; \
 	signoff run signoff/tct.toml -D work=$(FLOW_WORK) --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) eco-src eco-synth eco-layout signoff-eco eco-views || status=1; \
+	$(MAKE) eco-src eco-synth eco-layout || status=1; \
+	$(MAKE) -k signoff-eco eco-views || status=1; \
 	$(MAKE) -k eco-reset-xcheck eco-reset-xcheck-bad || status=1; \
 	exit $$status
 
@@ -302,7 +303,11 @@ eco-layout:
 	cp $(dir $(FROZEN_DB))6_final.sdc $(ECO_RESULTS)/eco_frozen.sdc
 	$(ECO_STAGE) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_1_edit \
 		ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl run
-	$(ECO_STAGE) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route run
+	rm -f $(ECO_RESULTS)/eco_blocked_pins.txt
+	for attempt in 1 2 3 4; do \
+		$(ECO_STAGE) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route_$$attempt run && exit 0; \
+		grep -q 'FLW-0966' $(ECO_LOGS)/eco_2_route_$$attempt.log || exit 1; \
+	done; exit 1
 	$(ECO_STAGE) do-6_report do-gds
 
 # hand-off views of the ECO's layout, which the chip uses
@@ -311,9 +316,11 @@ eco-views:
 
 # sign-off of the ECO's layout, then its own cell count
 signoff-eco:
+	status=0; \
 	signoff run signoff/tct_eco.toml -D eco_src=$(ECO_SRC) -D work=$(FLOW_WORK) -D eco_work=$(ECO_WORK) \
-		--out $(ECO_WORK)/signoff
-	$(MAKE) eco-count
+		--out $(ECO_WORK)/signoff --record || status=1; \
+	$(MAKE) eco-count || status=1; \
+	exit $$status
 
 # the ECO's cells against 2% of the frozen design's, and a change that must fail it
 eco-count:

@@ -23,9 +23,9 @@ start = "$work/results/asap7/tct/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
-# The patch may add, resize and remove together at most 2% of the frozen design's 73,617
-# cells (1,472). scripts/eco_count.py ('make eco-count') checks the sum against the frozen
-# database itself.
+# The patch may add, resize and remove together at most 2% of the frozen design's cells,
+# 1,310 of route-w3-6's 65,506. scripts/eco_count.py ('make eco-count') checks the sum
+# against the frozen database that the run itself built.
 [[goal]]
 figure = "cells_added"
 max = 1100
@@ -45,7 +45,7 @@ max = 0
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_resized + cells_removed"
-max = 1472
+max = 1310
 
 [[mode]]
 name = "func"

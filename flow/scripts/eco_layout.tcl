@@ -431,6 +431,64 @@ set swept [sweep $block $touched_nets $new_names]
 set touched_nets [live $touched_nets]
 utl::info FLW 963 "ECO: $swept buffers swept from the scan paths"
 
+# Leaf buffers of the new flops
+# In eco-layout-4 the new flops joined the nearest leaves as extra loads, and 25 of them
+# read 68.1 ps of clock slew at the typical corner against 60 ps allowed. The new flops of
+# a leaf are grouped as the tree's leaf clusters are (at most 10 within 20 um), and each
+# group gets a BUFx12 at its centre fed from the net above the leaf buffer, so that it sees
+# about the leaf's latency.
+set by_leaf {}
+foreach entry $new_flops {
+    set inst [lindex $entry 0]
+    dict lappend by_leaf [[$inst findITerm CLK] getNet] $inst
+}
+set leaf_groups 0
+dict for {leaf flops} $by_leaf {
+    set driver [[net_driver $leaf] getInst]
+    set feed $leaf
+    if {[string match BUF* [[$driver getMaster] getName]]} { set feed [[$driver findITerm A] getNet] }
+    while {[llength $flops]} {
+        lassign [[lindex $flops 0] getLocation] seed_x seed_y
+        set members {}
+        set rest {}
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            if {[llength $members] < 10 && abs($x - $seed_x) + abs($y - $seed_y) <= 20000} {
+                lappend members $inst
+            } else {
+                lappend rest $inst
+            }
+        }
+        set flops $rest
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins "[$inst getName]/CLK"
+        }
+        set count [llength $members]
+        set name eco_clock_$leaf_groups
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$leaf getName] -load_pins $pins \
+            -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+            -buffer_name $name -net_name $name
+        set buffer [[net_driver [[[lindex $members 0] findITerm CLK] getNet]] getInst]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $feed
+        lappend new_insts $buffer
+        dict set new_names [$buffer getName] 1
+        lappend touched_nets $feed [[$buffer findITerm Y] getNet]
+        incr leaf_groups
+    }
+}
+set statuses [lock_frozen $block $new_names]
+detailed_placement
+unlock_frozen $block $statuses
+utl::info FLW 968 "ECO: [llength $new_flops] new flops on $leaf_groups leaf buffers of their own"
+
 # route the changed nets again
 proc destroy_wires {nets} {
     set count 0

@@ -55,25 +55,35 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 965 "ECO: wires of $cleared nets beside new cells destroyed"
 
+# Pins on which an earlier attempt stopped (DRT-1231) lose their nets' wires too. A retry
+# inside the failed session starts from the state that its stopped pass left, and in
+# eco-layout-4 it never converged (5,379 violations from pass 8 to 64), so make runs each
+# attempt as a fresh session from the edit's database.
+set blocked_file $::env(RESULTS_DIR)/eco_blocked_pins.txt
+if {[file exists $blocked_file]} {
+    set blocked [open $blocked_file]
+    set pins [split [string trim [read $blocked]] \n]
+    close $blocked
+    set count 0
+    foreach pin $pins {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst ne "NULL"} { incr count [destroy_net_wires $inst] }
+    }
+    utl::info FLW 969 "ECO: wires of $count nets at [llength $pins] blocked pins destroyed"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 
-# Should the router still stop on a pin without an access point, that pin's nets lose
-# their wires too and the route starts again.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {![string match *DRT-1231* $message] || $attempt >= 3} {
-        error $message
-    }
-    set log [open $log_file]
+if {[catch {detailed_route {*}$route_args} message]} {
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
     close $log
-    foreach {match pin} $pins {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst ne "NULL"} { destroy_net_wires $inst }
-    }
-    utl::warn FLW 966 "ECO: detailed route stopped on a pin without access point, attempt [expr {$attempt + 1}]"
+    if {![llength $pins]} { error $message }
+    set blocked [open $blocked_file a]
+    foreach {match pin} $pins { puts $blocked $pin }
+    close $blocked
+    utl::error FLW 966 "ECO: detailed route stopped on [expr {[llength $pins] / 2}] pins without access point"
 }
 
 # antennas, each repair routed again
@@ -84,6 +94,10 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+# setup on the routed wires, as in the frozen flow, within the patch's resize budget
+source [file join [file dirname [info script]] vt_swap.tcl]
+vt_swap::repair_routed eco_route_swap.odb 5_1_grt.sdc 10.0 10.0 60
 
 filler_placement $::env(FILL_CELLS)
 global_connect
