@@ -87,6 +87,9 @@ removes the fillers and opens incremental global routing. It then:
 #. stitches each new flop into the chain directly after the nearest scan
    flop on the same leaf, so that no chain mixes clocks and the chain order
    by clock arrival still holds;
+#. gives the new flops of each leaf buffers of their own, one ``BUFx12``
+   for each group of at most 10 within 20 um, placed at the group's centre
+   and fed from the net above the leaf buffer;
 #. destroys the wires of every net whose pins changed and ends incremental
    global routing.
 
@@ -109,16 +112,26 @@ its frozen size first, since it may not move: on route-w3-5's database one
 overlapped a neighbour and stopped the legalizer. A threshold swap keeps the
 footprint and stays.
 
+The leaf buffers came after eco-layout-4, where the new flops hung on the
+leaves as extra loads and 25 of them read 68.1 ps of clock slew at the
+typical corner, against 60 ps allowed. A buffer fed from above the leaf
+buffer puts its flops at about the leaf's latency.
+
 ``flow/scripts/eco_route.tcl`` then runs detailed routing, antenna repair
-with a detailed route after each round, fill and ``global_connect``, and
-writes ``6_1_fill.odb`` and its SDC. A new cell changes the pin access of
-the frozen cells beside it. In the trial, the router stopped in its third
-pass, after 70 minutes, on a scan input without an access point
-(DRT-1231) 7.5 um from a new gate, on a net that the patch had not
-touched. We therefore destroy the wires of every frozen cell within 1 um
-of a new cell in the same row before routing, and a pin that DRT-1231
-still names has its nets cleared before the route starts again (at most
-three attempts).
+with a detailed route after each round, the threshold swap for setup that
+the frozen flow also runs (at most 60 cells here, against the resize
+budget below), fill and ``global_connect``, and writes ``6_1_fill.odb`` and
+its SDC. A new cell changes the pin access of the frozen cells beside it.
+In the trial, the router stopped in its third pass, after 70 minutes, on a
+scan input without an access point (DRT-1231) 7.5 um from a new gate, on a
+net that the patch had not touched. We therefore destroy the wires of every
+frozen cell within 1 um of a new cell in the same row before routing. When
+DRT-1231 still names a pin, the script adds it to ``eco_blocked_pins.txt``
+and stops, and ``make eco-layout`` starts the route again in a new session
+from the edit's database, with the nets of every listed pin cleared too (at
+most four attempts). A retry inside the failed session started from the
+state that its stopped pass left, and in eco-layout-4 it never converged
+(5,379 violations from pass 8 to pass 64).
 
 The router works on the whole block even when only a few nets changed. At
 4 threads each of its first three passes took about 30 minutes on the
@@ -159,9 +172,9 @@ ends at M7). Its goals bound the change.
    * - ``cells_moved``
      - 0
    * - sum of added, resized and removed
-     - 1,472
+     - 1,310
 
-The last bound is 2% of the 73,617 cells of the frozen layout.
+The last bound is 2% of the 65,506 cells of route-w3-6's layout.
 ``scripts/eco_count.py`` counts the same three figures from the DEFs of the
 frozen and the ECO layout, without fill, decap and tap cells, and fails
 when their sum passes 2% of the frozen count. It also checks sign-off's own

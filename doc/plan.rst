@@ -623,12 +623,20 @@ after routing though its estimate had passed with 10% margin. The SRAM
 write data of ``u_stats`` has narrow setup and hold windows at once, so
 the setup margin leaves its hold repair little room (+0.5 ps in the stage
 report of trial grt-w3-1). The last misses of a routed run
-want a repair on the routed wires. That repair needs a stage of its own,
-which routes its changes in a fresh session as the ECO's stage does. Tried
-inside the final report (route-w3-5), it failed: extracting the wires there,
-before the final database is written, re-encodes them and drops the
-router's patches (sign-off then found 8 wires missing from the GDS and some
-26,000 DRC markers), and a detailed route there did not converge. Clock
+are repaired on the routed wires by threshold swap. An L or R cell and its
+SL twin have the same footprint and pins, so the swap needs no new routing.
+After detailed routing the flow writes a copy of the database, and a
+session of its own extracts it as the final report does and moves the
+cells of failing paths to SLVT, slowest stage first, aiming at 10 ps of
+setup slack. A swap that leaves less than 10 ps of hold slack at the
+cell's output is taken back. The routing session then applies the swaps.
+The extraction must stay out of the routing session: tried inside the final
+report (route-w3-5), extracting the wires before the final database was
+written re-encoded them and dropped the router's patches (sign-off then
+found 8 wires missing from the GDS and some 26,000 DRC markers). On
+route-w3-6's database one swap took setup from -6.4 to +6.0 ps and left
+hold as it was. The swaps are bounded at 400 cells, well inside the 25% of
+SLVT that the Vt mix allows. Clock
 gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.
@@ -652,7 +660,14 @@ more than 15 um away, and registers still more than 30 um from their driver
 get a ``BUFx12`` of their own, one for each group within 20 um of each other.
 A single buffer for all of a leaf's far registers stood between registers on
 opposite sides of it in route-w3-5 and drove one of them over 115 um of wire
-(67.6 ps of clock slew at the typical corner). These moves and the SRAM feeds stretch some
+(67.6 ps of clock slew at the typical corner). A group more than 60 um from
+its leaf buffer would also get a repeater on its feed (below), and then
+sits two stages behind the leaf's other registers. In route-w3-6 one such
+port register, ``u_rx.age_high_borrowed[0]`` about 100 um from its leaf,
+came 65.5 ps after the port registers' mean at the slow corner. The buffer
+of such a group therefore takes the leaf buffer's own input, one stage
+earlier. In trial grt-w3-2 this took that register from 69.5 to 26.9 ps
+after the mean of all registers in the global-route estimate. These moves and the SRAM feeds stretch some
 nets one level up. In route-w3-4 one level-3 buffer fed leaves up to 195 um
 away, and its wire alone put 127 ps between that buffer and the transmit
 leaves at the fast corner. So every buffer input more than 60 um from its
