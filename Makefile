@@ -38,7 +38,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 .PHONY: ci synth floorplan global-place place cts route finish signoff power-sources flow-logs flow-logs-bad check-layout check-layout-bad \
 	signoff-function signoff-early flow-clean views check-targets check-targets-bad \
 	scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad reset-lookup-bad \
-	eco-synth eco-layout signoff-eco eco-count eco-count-bad eco-views
+	eco-synth eco-synth-bad eco-layout signoff-eco eco-count eco-count-bad eco-views
 
 # CI judges structure, not slack, so its placement runs without the timing and
 # routability passes, which take most of the time at this size
@@ -284,9 +284,38 @@ FROZEN_SYNTH ?= $(dir $(FROZEN_DB))1_2_yosys.v
 ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_FLOW_WORK) TCT_RTL=$(ECO_RTL)
 ECO_STAGE = $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
+# ABC maps the whole flat design in one run, so the patch reshapes XOR trees far from
+# it, and the equivalence check cannot match those against the frozen gates that the
+# layout keeps. Registers whose logic before mapping is unchanged therefore take the
+# frozen gates in the netlist that sign-off compares with.
+ECO_MAPPED = $(dir $(ECO_SYNTH))1_2_yosys_mapped.v
+
 eco-synth:
 	@test -d $(ECO_RTL) || { echo "no patched RTL in $(ECO_RTL)"; exit 1; }
+	rm -f $(ECO_SYNTH)
 	$(ECO_ORFS) $(ECO_SYNTH)
+	mv $(ECO_SYNTH) $(ECO_MAPPED)
+	python3 flow/scripts/eco_reuse.py --frozen $(FROZEN_SYNTH) --frozen-coarse $(dir $(FROZEN_SYNTH))mem.json \
+		--patched $(ECO_MAPPED) --patched-coarse $(dir $(ECO_SYNTH))mem.json \
+		--lef $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS) \
+		--liberty $(call orfs_value,LIB_FILES) \
+		--out $(ECO_SYNTH).new
+	mv $(ECO_SYNTH).new $(ECO_SYNTH)
+
+# a frozen netlist with one gate inverted, which the reuse must not hand on
+eco-synth-bad:
+	@mkdir -p $(ECO_WORK)/cases
+	sed -f tests/cases/eco_reuse_bad.sed $(FROZEN_SYNTH) > $(ECO_WORK)/cases/frozen_bad.v
+	@if python3 flow/scripts/eco_reuse.py --frozen $(ECO_WORK)/cases/frozen_bad.v \
+		--frozen-coarse $(dir $(FROZEN_SYNTH))mem.json \
+		--patched $(ECO_MAPPED) --patched-coarse $(dir $(ECO_SYNTH))mem.json \
+		--lef $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS) \
+		--liberty $(call orfs_value,LIB_FILES) \
+		--out $(ECO_WORK)/cases/synth_bad.v > $(ECO_WORK)/cases/synth_bad.log 2>&1; then \
+		echo "eco_reuse passed an inverted frozen gate"; exit 1; fi
+	@grep -q 'FAIL.*u_expect.insert_entry\[56\]' $(ECO_WORK)/cases/synth_bad.log || \
+		{ echo "inverted frozen gate not reported"; exit 1; }
+	@echo "eco_reuse rejects the inverted frozen gate"
 
 # The flow's loader reads from the variant's own folder, so the frozen database is linked
 # in there under a name of its own.
