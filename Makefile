@@ -90,7 +90,7 @@ signoff: finish
 	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) eco-src eco-synth eco-layout || status=1; \
 	$(MAKE) -k signoff-eco eco-views || status=1; \
-	$(MAKE) -k eco-reset-xcheck eco-reset-xcheck-bad || status=1; \
+	$(MAKE) -k eco-reset-xcheck eco-reset-xcheck-bad eco-synth-bad || status=1; \
 	exit $$status
 
 flow-clean:

@@ -423,7 +423,24 @@ dict for {clock insts} $new_by_clock {
         [$inst findITerm SI] connect $previous
         [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
         lappend touched_nets $previous [[$neighbour findITerm SE] getNet]
-        lappend stitched "[$inst getName] on chain $chain after [$neighbour getName]"
+
+        # The neighbour's output also drives its own logic. In eco-layout-5 a new flop
+        # far from its neighbour loaded u_gen.frame_template[51] with 24 fF, and that
+        # frozen path lost 70 ps of setup, so a distant scan input gets a buffer beside
+        # the neighbour.
+        set link [expr {[distance $neighbour $x $y] / 1000.0}]
+        if {$link > 10} {
+            lassign [$neighbour getLocation] neighbour_x neighbour_y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$previous getName] \
+                -load_pins [list "[$inst getName]/SI"] \
+                -location [list [expr {$neighbour_x / 1000.0}] [expr {$neighbour_y / 1000.0}]] \
+                -buffer_name eco_scan -net_name eco_scan
+            set buffer [[net_driver [[$inst findITerm SI] getNet]] getInst]
+            lappend new_insts $buffer
+            dict set new_names [$buffer getName] 1
+            lappend touched_nets [[$inst findITerm SI] getNet]
+        }
+        lappend stitched [format "%s on chain %d after %s, %.1f um" [$inst getName] $chain [$neighbour getName] $link]
     }
 }
 foreach line $stitched { utl::info FLW 959 "scan: $line" }

@@ -2,7 +2,10 @@
 #
 # An L or R cell and its SL twin share footprint and pins (their abstracts differ only in
 # the implant layers), so a swap needs no new routing. A swap is kept only while the hold
-# slack at the cell's output stays above the floor.
+# slack at the cell's output, less 30% of the cell's slow-corner stage delay (more than
+# SLVT takes off at the fast corner), stays above the floor. Swapping a cell back in the
+# same session gave wrong timing on eco-layout-5's database, so a swap is judged before
+# it is made.
 
 namespace eval vt_swap {
     variable scripts [file dirname [file normalize [info script]]]
@@ -21,12 +24,13 @@ namespace eval vt_swap {
         puts [format "vt_swap: worst setup %.1f ps, worst hold %.1f ps before" \
             [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
         for {set round 0} {$round < 40 && [llength $swaps] < $max_swaps} {incr round} {
-            set paths [find_timing_paths -path_delay max -slack_max [sta::time_ui_sta $setup_margin] \
+            set paths [find_timing_paths -path_delay max -slack_max $setup_margin \
                 -group_path_count 50 -endpoint_path_count 1]
             if {![llength $paths]} break
-            set progress 0
+            # Every path is read before any swap, because a swap rebuilds the cell's
+            # timing arcs and a path found before it can no longer be expanded.
+            set candidates {}
             foreach path $paths {
-                # data cells of the path, slowest stage first
                 set delays {}
                 set points [get_property $path points]
                 set previous [get_property [lindex $points 0] arrival]
@@ -39,20 +43,24 @@ namespace eval vt_swap {
                     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
                     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
                     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-                    if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+                    if {$inst eq "NULL"} continue
                     lappend delays [list $stage $inst $pin]
                 }
-                foreach entry [lsort -real -decreasing -index 0 $delays] {
+                lappend candidates [lsort -real -decreasing -index 0 $delays]
+            }
+
+            # one swap a path, slowest stage first
+            set progress 0
+            foreach delays $candidates {
+                if {[llength $swaps] >= $max_swaps} break
+                foreach entry $delays {
                     lassign $entry stage inst pin
+                    if {[dict exists $tried [$inst getName]]} continue
                     dict set tried [$inst getName] 1
-                    set master [$inst getMaster]
-                    set twin [twin [$master getName]]
+                    set twin [twin [[$inst getMaster] getName]]
                     if {$twin eq ""} continue
+                    if {[get_property $pin slack_min] - 0.3 * $stage < $hold_floor} continue
                     $inst swapMaster $twin
-                    if {[sta::time_sta_ui [get_property $pin slack_min]] < $hold_floor} {
-                        $inst swapMaster $master
-                        continue
-                    }
                     lappend swaps [list [$inst getName] [$twin getName]]
                     incr progress
                     break
@@ -66,17 +74,19 @@ namespace eval vt_swap {
     }
 
     # Extraction in the routing session re-encodes the wires and dropped the router's
-    # patches in route-w3-5, so the swaps are found in a session of its own on a copy of
-    # the database and only applied here.
+    # patches in route-w3-5, so the swaps are found in other sessions on a copy of the
+    # database and only applied here.
     proc repair_routed {odb_name sdc_name setup_margin hold_floor max_swaps} {
         variable scripts
         set block [ord::get_db_block]
         write_db $::env(RESULTS_DIR)/$odb_name
         set list_file $::env(RESULTS_DIR)/$odb_name.swaps
-        exec env VT_SWAP_ODB=$odb_name VT_SWAP_SDC=$sdc_name VT_SWAP_LIST=$list_file \
-            "VT_SWAP_LIMITS=$setup_margin $hold_floor $max_swaps" \
-            $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $scripts/vt_swap_session.tcl \
-            >@ stdout 2>@ stderr
+        foreach step {extract repair} {
+            exec env VT_SWAP_STEP=$step VT_SWAP_ODB=$odb_name VT_SWAP_SDC=$sdc_name VT_SWAP_LIST=$list_file \
+                "VT_SWAP_LIMITS=$setup_margin $hold_floor $max_swaps" \
+                $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $scripts/vt_swap_session.tcl \
+                >@ stdout 2>@ stderr
+        }
         set swaps [open $list_file]
         set count 0
         foreach line [split [string trim [read $swaps]] \n] {

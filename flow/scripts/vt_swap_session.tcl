@@ -1,14 +1,20 @@
-# Threshold swaps found on extracted wires, for vt_swap::repair_routed
+# Threshold swaps on extracted wires, for vt_swap::repair_routed
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VT_SWAP_ODB) $::env(VT_SWAP_SDC)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VT_SWAP_LIST).spef
-read_spef $::env(VT_SWAP_LIST).spef
+# Swaps made in the session that extracted the wires left the timer reading -1,114 ps
+# where a session that read the same parasitics from SPEF read -40 ps, so extraction and
+# swaps run in sessions of their own.
+if {$::env(VT_SWAP_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(VT_SWAP_LIST).spef
+    exit
+}
 
+read_spef $::env(VT_SWAP_LIST).spef
 source [file join [file dirname [info script]] vt_swap.tcl]
 lassign $::env(VT_SWAP_LIMITS) setup_margin hold_floor max_swaps
 set swaps [vt_swap::repair $setup_margin $hold_floor $max_swaps]
