@@ -50,11 +50,15 @@ before the next run:
 - ``get_property`` gives times in ps, and the script converted them again,
   so the margin was 0 ps in effect and the hold test always passed. In
   vt-swap-1 the one swap happened to be sound.
-- After swaps in the session that had extracted the wires, the timer read
-  -1,114 ps where a session that read the same parasitics from SPEF read
-  -40.3 ps for the same 48 swaps. Extraction and the swap search now run
-  in sessions of their own, and a swap is judged before it is made (hold
-  slack at the cell's output, less 30% of its stage delay, at least 10 ps),
-  never made and taken back.
+- After 48 swaps made without a timing update between them, the timer
+  read -1,114 ps. The same swaps with an update after each read -40.3 ps,
+  and so did a fresh session that applied them to the database. The timer
+  is now brought up to date after every swap. Extraction and the swap
+  search also run in sessions of their own, and a swap is judged before
+  it is made (hold slack at the cell's output, less 30% of its stage
+  delay, at least 10 ps), never made and taken back.
+
+The swaps took the frozen path from -69.7 to -40.3 ps. The rest of that
+miss is the loaded scan link, which the buffer above addresses.
 
 No sign-off, cell count or views ran on this layout.

@@ -3,9 +3,9 @@
 # An L or R cell and its SL twin share footprint and pins (their abstracts differ only in
 # the implant layers), so a swap needs no new routing. A swap is kept only while the hold
 # slack at the cell's output, less 30% of the cell's slow-corner stage delay (more than
-# SLVT takes off at the fast corner), stays above the floor. Swapping a cell back in the
-# same session gave wrong timing on eco-layout-5's database, so a swap is judged before
-# it is made.
+# SLVT takes off at the fast corner), stays above the floor, so a swap is judged before
+# it is made. Without a timing update after each swap, 48 swaps on eco-layout-5's
+# database read -1,114 ps, against -40.3 ps with one.
 
 namespace eval vt_swap {
     variable scripts [file dirname [file normalize [info script]]]
@@ -61,6 +61,7 @@ namespace eval vt_swap {
                     if {$twin eq ""} continue
                     if {[get_property $pin slack_min] - 0.3 * $stage < $hold_floor} continue
                     $inst swapMaster $twin
+                    sta::worst_slack_cmd max
                     lappend swaps [list [$inst getName] [$twin getName]]
                     incr progress
                     break

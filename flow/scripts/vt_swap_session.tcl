@@ -4,9 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VT_SWAP_ODB) $::env(VT_SWAP_SDC)
 set_propagated_clock [all_clocks]
 
-# Swaps made in the session that extracted the wires left the timer reading -1,114 ps
-# where a session that read the same parasitics from SPEF read -40 ps, so extraction and
-# swaps run in sessions of their own.
+# extraction in a session of its own, whose SPEF the search then reads
 if {$::env(VT_SWAP_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
