@@ -16,7 +16,8 @@ three steps.
      - Work
    * - ``make eco-synth``
      - Synthesizes the copy's RTL with the flow settings of the frozen run,
-       in its own work folder ``build/eco/flow``.
+       in its own work folder ``build/eco/flow``, then hands unchanged
+       registers the frozen run's gates (below).
    * - ``make eco-layout``
      - Works out the functional patch, edits it into the frozen
        ``6_final.odb``, places, repairs and routes it, and writes the flow
@@ -30,6 +31,29 @@ three steps.
 by default), and ``FROZEN_SYNTH`` that run's synthesized netlist. The
 frozen run's ``6_final.v``, ``6_final.sdc`` and ``6_final.def`` must lie
 beside the database.
+
+The synthesized netlist
+-----------------------
+
+ABC maps the whole flat design in one run, so any change to the RTL
+regroups logic far from it. On the patched copy, 2,358 register cones
+whose logic before mapping was unchanged came out with another structure,
+among them 113 wide CRC-32 XOR trees (``u_expect.insert_entry``,
+``u_rx.digest`` and others). The layout keeps the frozen gates there, and
+sign-off's ``equiv`` could not prove those trees equal to the new mapping
+(113 registers undecided in eco-layout-4). ``flow/scripts/eco_reuse.py``
+therefore writes the netlist that sign-off compares with. A register takes
+the frozen run's gates when its next-state logic before mapping (the
+coarse netlist ``mem.json``) has the same structure over the same
+registers and ports as in the frozen run, and keeps ABC's gates otherwise.
+Every register input and output port of the result is then compared with
+ABC's netlist by random simulation, and any difference fails the step.
+``make eco-synth-bad`` inverts one frozen gate and must see that failure.
+On the patched copy, 10,379 registers took frozen gates and 695 kept
+ABC's, and ``equiv`` then proved all 11,167 registers in 29 s. The link
+from the patched RTL to this netlist rests on the structural match and the
+simulation, and sign-off's ``rtl`` check compares the final netlist with
+the RTL directly.
 
 Finding the patch
 -----------------
