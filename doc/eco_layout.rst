@@ -50,7 +50,7 @@ Every register input and output port of the result is then compared with
 ABC's netlist by random simulation, and any difference fails the step.
 ``make eco-synth-bad`` inverts one frozen gate and must see that failure.
 On the patched copy, 10,379 registers took frozen gates and 695 kept
-ABC's, and ``equiv`` then proved all 11,167 registers in 29 s. The link
+ABC's, and ``equiv`` then proved all 11,167 registers of eco-layout-4's layout in 29 s. The link
 from the patched RTL to this netlist rests on the structural match and the
 simulation, and sign-off's ``rtl`` check compares the final netlist with
 the RTL directly.
