@@ -358,6 +358,36 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `grt-w3-1 <grt-w3-1.rst>`_
+   * - grt-w3-2
+     - clock tree and global route trial on the placement of route-w3-6, far groups more than 60 um from their leaf fed from above it
+     - -24.69 (flow estimate)
+     - -0.245
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `grt-w3-2 <grt-w3-2.rst>`_
+   * - vt-swap-1
+     - threshold swap trial on route-w3-6's routed database
+     - +6.0 (flow, extracted)
+     - \-
+     - \-
+     - +2.2 (flow, extracted)
+     - \-
+     - \-
+     - \-
+     - `vt-swap-1 <vt-swap-1.rst>`_
+   * - eco-layout-5
+     - ECO of route-w3-6, routed to 0 violations in a fresh session; swap step aborted, no final database
+     - -69.7 (flow, extracted)
+     - \-
+     - 16
+     - +0.6 (flow, extracted)
+     - \-
+     - 0
+     - \-
+     - `eco-layout-5 <eco-layout-5.rst>`_
    * - eco-function-1
      - bench, coverage, mutants of the DF and Identification ECO's patched copy
      - \-
