@@ -52,21 +52,23 @@ than 30 ps apart at either corner.
      - Fast
      - Run
    * - ``core_clk`` register latency, min / mean / max (ps)
-     - 313.7 / 362.1 / 434.2
-     - 190.7 / 220.5 / 264.0
-     - route-w3-6
+     - 311.3 / 360.2 / 408.8
+     - 188.9 / 219.2 / 261.9
+     - route-w3-7
    * - ``ctl_clk`` register latency, min / mean / max (ps)
-     - 340.1 / 368.1 / 384.3
-     - 198.8 / 216.8 / 232.3
-     - route-w3-6
+     - 343.2 / 369.0 / 385.8
+     - 200.6 / 217.4 / 233.0
+     - route-w3-7
    * - ``ctl_clk`` mean less ``core_clk`` mean (ps, at most 30)
-     - 6.0
-     - -3.7
-     - route-w3-6
+     - 8.8
+     - -1.8
+     - route-w3-7
 
-The plan's targets of 400 ps for the latest register and 100 ps (slow) and
-75 ps (fast) of core_clk skew are missed at the slow corner by this layout
-(434.2 ps and 120.5 ps, with 73.3 ps at the fast corner), and the chip's clock tree must allow for the figures as measured.
+The plan's targets are 400 ps for the latest register and 100 ps (slow) and
+75 ps (fast) of core_clk skew. This layout meets the skew targets (97.6 ps
+slow, 73.1 ps fast) and misses the latest register at the slow corner
+(408.8 ps), and the chip's clock tree must allow for the figures as
+measured.
 
 In scan shift both clocks run at 10 ns, in phase.
 
@@ -183,7 +185,7 @@ block, signal or supply, reaches into that band.
 Power and bumps
 ===============
 
-The block draws 119.7 mW on the bench's workload at 941 ps (run route-w3-6,
+The block draws 119.7 mW on the bench's workload at 941 ps (run route-w3-7,
 sign-off's power check at the typical corner). Of this, 111.9 mW are the
 SRAMs: their stated 4 mW (256x64) and 6 mW (256x128) each, 70 mW for the 14,
 and the rest the power in their Liberty views. The cells take 7.8 mW. That is
@@ -222,7 +224,7 @@ The grid is centred on the core and keeps only the pads whose straps fit
 inside it. The flow writes the feed points to ``power_sources.toml`` beside
 its floorplan results, 16 points a pad where its M9 and M8 straps cross.
 The sign-off IR figure rests on that model: 2.81% (19.7 mV) on VDD and
-2.48% (17.4 mV) on VSS at the power above, against 3% (run route-w3-6), so
+2.50% (17.5 mV) on VSS at the power above, against 3% (run route-w3-7), so
 the grid as built (M1 and M2 rails,
 M5 and M6 straps at 5.4 um pitch, M7, and the M8 and M9 straps under the
 pads) meets the limit with 0.19 points to spare; a block drawing about 6%
@@ -243,7 +245,7 @@ Scan
 ====
 
 All flops are scan flops, 11,075 on 16 chains of at most 1,000 flops, stitched by
-placement, from ``scan_in[i]`` to ``scan_out[i]``. In run route-w3-6 chain 0
+placement, from ``scan_in[i]`` to ``scan_out[i]``. In run route-w3-7 chain 0
 holds 713 flops, chains 1 to 13 hold 714 each (all ``core_clk``), and chains
 14 and 15 hold 540 each (``ctl_clk``). The ``ctl_clk`` flops have
 separate chains, so no chain mixes clocks. In shift mode ``scan_en`` is 1
