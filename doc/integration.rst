@@ -295,6 +295,6 @@ hold at the chip. The views are written from ``constraints/tct_views.sdc``,
 which reads the functional constraints without their driving cells,
 because the timing model counts a driving cell into every arc from an
 input, the clock ports included (about 25 ps). ``make views`` wrote them
-from the routed database of run route-w3-6 (the ECO's layout, which the chip
-is to use, failed sign-off in eco-layout-4, so no ECO views exist yet); they are build results and are
+from the routed database of run route-w3-7 (the ECO's layout, which the chip
+is to use, has not been routed to the end yet, see eco-layout-6, so no ECO views exist); they are build results and are
 not committed.

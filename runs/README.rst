@@ -308,6 +308,16 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,120
      - `route-w3-7 <route-w3-7.rst>`_
+   * - eco-layout-6
+     - ECO of route-w3-7 in its make signoff; two route attempts stopped on DRT-1231 in their third pass, the third stopped by hand
+     - +69.2 (flow estimate)
+     - \-
+     - 16
+     - -41.5 (flow estimate, frozen path)
+     - \-
+     - 792 (second pass of the second attempt)
+     - \-
+     - `eco-layout-6 <eco-layout-6.rst>`_
    * - eco-layout-4
      - ECO of route-w3-6 in the clean make signoff, routed with 5,379 router violations left; sign-off FAIL
      - -68.2

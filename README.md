@@ -49,7 +49,15 @@ extracted parasitics. Figures that rest on the SRAMs' typical-only views are est
 | bench, coverage, mutants, gate-level simulation | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
 | own checks | pass | views, scan shift (16 chains), scan order and reset checks pass; check_targets fails on the core_clk insertion delay at the slow corner; each check rejects its bad input |
 
-ECO_PARAGRAPH
+The DF and Identification ECO is not signed off, and release 1.0 is not named. In route-w3-7's
+`make signoff` the ECO's synthesis now hands unchanged registers the frozen gates, which makes
+its equivalence provable (all 11,167 registers in 29 s on eco-layout-4's layout), the edit gives
+new flops leaf buffers of their own and buffers their long scan links, and each detailed route
+attempt runs in a fresh session. Two attempts stopped in their third pass on DRT-1231, each on
+another frozen scan input, and the run was stopped during the third so that this state could
+land (runs/eco-layout-6.rst). The ECO has no routed database, sign-off, cell count or views yet.
+In eco-layout-5, on route-w3-6's database, the same route converged to 0 violations in its
+second attempt.
 
 ## Status
 
@@ -72,6 +80,9 @@ Open:
   stopped short.
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,464 markers
   in rules that stock blocks also break were not judged.
+- The ECO's detailed route (see above). The next attempt should clear the nets of every scan
+  input whose chain the patch touched before it starts, or route all nets again from the kept
+  guides.
 - Sign-off's `rtl` check rests on 20,000 random cycles for 141 of 35,197 compare points
   (`u_expect.insert_entry[56]` and on, CRC-32 trees), as its note says; `equiv` proves the final
   netlist against synthesis in full.
