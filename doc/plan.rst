@@ -635,7 +635,8 @@ report (route-w3-5), extracting the wires before the final database was
 written re-encoded them and dropped the router's patches (sign-off then
 found 8 wires missing from the GDS and some 26,000 DRC markers). On
 route-w3-6's database one swap took setup from -6.4 to +6.0 ps and left
-hold as it was. The swaps are bounded at 400 cells, well inside the 25% of
+hold as it was. In route-w3-7, 19 swaps took setup from -23.3 ps (flow) to +11.9 ps at
+sign-off. The swaps are bounded at 400 cells, well inside the 25% of
 SLVT that the Vt mix allows. Clock
 gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
