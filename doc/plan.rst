@@ -628,8 +628,9 @@ SL twin have the same footprint and pins, so the swap needs no new routing.
 After detailed routing the flow writes a copy of the database, and a
 session of its own extracts it as the final report does and moves the
 cells of failing paths to SLVT, slowest stage first, aiming at 10 ps of
-setup slack. A swap that leaves less than 10 ps of hold slack at the
-cell's output is taken back. The routing session then applies the swaps.
+setup slack. A cell is swapped only where its output keeps 10 ps of hold
+slack after 30% of its stage delay, more than SLVT takes off at the fast
+corner. The routing session then applies the swaps.
 The extraction must stay out of the routing session: tried inside the final
 report (route-w3-5), extracting the wires before the final database was
 written re-encoded them and dropped the router's patches (sign-off then
