@@ -333,7 +333,7 @@ eco-layout:
 	$(ECO_STAGE) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_1_edit \
 		ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl run
 	rm -f $(ECO_RESULTS)/eco_blocked_pins.txt
-	for attempt in 1 2 3 4; do \
+	for attempt in 1 2; do \
 		$(ECO_STAGE) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route_$$attempt run && exit 0; \
 		grep -q 'FLW-0966' $(ECO_LOGS)/eco_2_route_$$attempt.log || exit 1; \
 	done; exit 1

@@ -145,17 +145,24 @@ buffer puts its flops at about the leaf's latency.
 with a detailed route after each round, the threshold swap for setup that
 the frozen flow also runs (at most 60 cells here, against the resize
 budget below), fill and ``global_connect``, and writes ``6_1_fill.odb`` and
-its SDC. A new cell changes the pin access of the frozen cells beside it.
-In the trial, the router stopped in its third pass, after 70 minutes, on a
-scan input without an access point (DRT-1231) 7.5 um from a new gate, on a
-net that the patch had not touched. We therefore destroy the wires of every
-frozen cell within 1 um of a new cell in the same row before routing. When
-DRT-1231 still names a pin, the script adds it to ``eco_blocked_pins.txt``
-and stops, and ``make eco-layout`` starts the route again in a new session
-from the edit's database, with the nets of every listed pin cleared too (at
-most four attempts). A retry inside the failed session started from the
-state that its stopped pass left, and in eco-layout-4 it never converged
-(5,379 violations from pass 8 to pass 64).
+its SDC. A new cell changes the pin access of frozen cells, and not only of
+those beside it. In the trial, the router stopped in its third pass, after
+70 minutes, on a scan input without an access point (DRT-1231) 7.5 um from
+a new gate, on a net that the patch had not touched. Destroying the wires
+of every frozen cell within 1 um of a new cell did not cure it: in
+eco-layout-6 two attempts stopped so in their third pass, on other scan
+inputs, one of them 37 um from any new cell, at 40 to 50 minutes each. The
+script therefore destroys the wires of every signal net before routing and
+routes them again from their kept global routes. The clock nets keep their
+wires (a net that the tree builder marked CLOCK, one with a non-default
+rule, or one that reaches a clock pin), so that the trees stay as signed
+off; the script stops if it finds no clock net, or a signal net without a
+global route. When DRT-1231 still names a pin, the script adds it to
+``eco_blocked_pins.txt`` and stops, and ``make eco-layout`` starts the
+route once more in a new session from the edit's database, with the nets of
+every listed pin, clock nets too, cleared. A retry inside the failed
+session started from the state that its stopped pass left, and in
+eco-layout-4 it never converged (5,379 violations from pass 8 to pass 64).
 
 The router works on the whole block even when only a few nets changed. At
 4 threads each of its first three passes took about 30 minutes on the

@@ -24,36 +24,49 @@ proc destroy_net_wires {inst} {
     return $count
 }
 
-# A new cell changes the pin access of the frozen cells beside it, and the router then
+# A new cell changes the pin access of frozen cells, also of cells far from it (one
+# blocked scan input of eco-layout-6 was 37 um from any new cell), and the router then
 # stops in its third pass on a pin without an access point (DRT-1231), on a net that the
-# patch never touched. The nets of every frozen cell within 1 um of a new cell in its row
-# are therefore routed again.
-set new_cells {}
-set names [open $::env(RESULTS_DIR)/eco_cells.txt]
-foreach name [split [string trim [read $names]] \n] { dict set new_cells $name 1 }
-close $names
-
-set margin [expr {[$block getDbUnitsPerMicron] * 1}]
-set boxes {}
-foreach name [dict keys $new_cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+# patch never touched. In eco-layout-6 two attempts stopped so, each on another pin, at
+# 40 to 50 minutes each. Every signal net is therefore routed again from its kept global
+# route; the clock nets keep their wires, so that the trees' latencies stay as signed
+# off, and only the clock nets that the edit changed (already without wires) are routed.
+# A clock net is one that the tree builder marked CLOCK, one with a non-default rule, or
+# one that reaches a register's, clock gate's or SRAM's clock pin.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        dict set clock_nets [$net getName] 1
+    }
 }
-set cleared 0
 foreach inst [$block getInsts] {
-    if {[dict exists $new_cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    foreach near $boxes {
-        lassign $near x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            incr cleared [destroy_net_wires $inst]
-            break
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getName] in {CLK clk}} {
+            dict set clock_nets [$net getName] 1
         }
     }
 }
-utl::info FLW 965 "ECO: wires of $cleared nets beside new cells destroyed"
+if {[dict size $clock_nets] == 0} {
+    utl::error FLW 967 "ECO: no clock nets found, so the trees' wires cannot be kept"
+}
+set cleared 0
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[dict exists $clock_nets [$net getName]]} {
+        incr kept
+        continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+        utl::error FLW 968 "ECO: net [$net getName] has no global route to be routed again from"
+    }
+    odb::dbWire_destroy $wire
+    incr cleared
+}
+utl::info FLW 965 "ECO: wires of $cleared signal nets destroyed, $kept clock nets keep theirs ([dict size $clock_nets] clock nets)"
 
 # Pins on which an earlier attempt stopped (DRT-1231) lose their nets' wires too. A retry
 # inside the failed session starts from the state that its stopped pass left, and in
