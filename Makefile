@@ -38,7 +38,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 .PHONY: ci synth floorplan global-place place cts route finish signoff power-sources flow-logs flow-logs-bad check-layout check-layout-bad \
 	signoff-function signoff-early flow-clean views check-targets check-targets-bad \
 	scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad reset-lookup-bad \
-	eco-synth eco-synth-bad eco-layout signoff-eco eco-count eco-count-bad eco-views
+	eco-synth eco-synth-bad eco-layout eco-edit eco-route signoff-eco eco-count eco-count-bad eco-views
 
 # CI judges structure, not slack, so its placement runs without the timing and
 # routability passes, which take most of the time at this size
@@ -82,14 +82,32 @@ OWN_CHECKS = views check-targets check-targets-bad scan-shift scan-shift-bad sca
 	reset-lookup-bad
 
 # The ECO follows on the frozen database whatever the frozen verdict, and make fails at
-# the end if any part failed. --record renews runs/signoff.csv from this run.
+# the end if any part failed. --record renews runs/signoff.csv from this run. To keep the
+# whole run near four hours, parts that share no files run side by side: the frozen
+# sign-off beside the ECO's synthesis and edit, the frozen own checks beside the ECO's
+# detailed route, and the ECO's views beside its sign-off. No sign-off run goes beside a
+# detailed route, which takes about 30 GB of this machine's 47 at its peak; the own
+# checks take a few GB each, one at a time. Each part's log is printed after it ends.
+SIGNOFF_LOGS = $(ROOT)/build/signoff-logs
+
 signoff: finish
 	cmp $(RESULTS)/power_sources.toml signoff/tct.power.toml
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/tct.toml -D work=$(FLOW_WORK) --record || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) eco-src eco-synth eco-layout || status=1; \
-	$(MAKE) -k signoff-eco eco-views || status=1; \
+	signoff run signoff/tct.toml -D work=$(FLOW_WORK) --record > $(SIGNOFF_LOGS)/tct.log 2>&1 & frozen=$$!; \
+	edited=1; $(MAKE) eco-src eco-synth eco-edit > $(SIGNOFF_LOGS)/eco_edit.log 2>&1 || edited=0; \
+	wait $$frozen || status=1; \
+	cat $(SIGNOFF_LOGS)/tct.log; tail -n 60 $(SIGNOFF_LOGS)/eco_edit.log; \
+	[ $$edited -eq 1 ] || { echo "ECO synthesis or edit failed, see $(SIGNOFF_LOGS)/eco_edit.log"; status=1; }; \
+	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & checks=$$!; \
+	routed=0; if [ $$edited -eq 1 ] && $(MAKE) eco-route; then routed=1; fi; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_LOGS)/own_checks.log; \
+	[ $$routed -eq 1 ] || { echo "ECO layout failed"; status=1; }; \
+	$(MAKE) eco-views > $(SIGNOFF_LOGS)/eco_views.log 2>&1 & views=$$!; \
+	$(MAKE) -k signoff-eco || status=1; \
+	wait $$views || status=1; \
+	tail -n 40 $(SIGNOFF_LOGS)/eco_views.log; \
 	$(MAKE) -k eco-reset-xcheck eco-reset-xcheck-bad eco-synth-bad || status=1; \
 	exit $$status
 
@@ -321,6 +339,10 @@ eco-synth-bad:
 # The flow's loader reads from the variant's own folder, so the frozen database is linked
 # in there under a name of its own.
 eco-layout:
+	$(MAKE) eco-edit
+	$(MAKE) eco-route
+
+eco-edit:
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	python3 flow/scripts/eco_diff.py --frozen $(FROZEN_SYNTH) --patched $(ECO_SYNTH) \
 		--final $(dir $(FROZEN_DB))6_final.v \
@@ -332,6 +354,8 @@ eco-layout:
 	cp $(dir $(FROZEN_DB))6_final.sdc $(ECO_RESULTS)/eco_frozen.sdc
 	$(ECO_STAGE) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_1_edit \
 		ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl run
+
+eco-route:
 	rm -f $(ECO_RESULTS)/eco_blocked_pins.txt
 	for attempt in 1 2; do \
 		$(ECO_STAGE) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route_$$attempt run && exit 0; \

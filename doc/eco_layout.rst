@@ -19,9 +19,10 @@ three steps.
        in its own work folder ``build/eco/flow``, then hands unchanged
        registers the frozen run's gates (below).
    * - ``make eco-layout``
-     - Works out the functional patch, edits it into the frozen
-       ``6_final.odb``, places, repairs and routes it, and writes the flow
-       variant ``eco`` up to ``6_final.odb``, ``6_final.gds`` and the final
+     - ``make eco-edit`` works out the functional patch, edits it into the
+       frozen ``6_final.odb``, places, repairs and routes it globally;
+       ``make eco-route`` routes it in detail and writes the flow variant
+       ``eco`` up to ``6_final.odb``, ``6_final.gds`` and the final
        netlist.
    * - ``make signoff-eco``
      - Runs ``signoff run signoff/tct_eco.toml`` on that variant, then

@@ -112,7 +112,11 @@ block metal on the reserved M7 tracks, skew and insertion delay of both trees ag
 (the scan reorder's own function check, shown to stop on a moved input) and
 `make reset-xcheck` (no control output unknown after reset, and a frame looked up right after a
 core reset with its stream's record read back known). It then builds the ECO on the
-frozen database and signs it off (below), and fails at the end if any part failed. The block is
+frozen database and signs it off (below), and fails at the end if any part failed. Parts that
+share no files run side by side, each with its log printed when it ends: the frozen sign-off
+beside the ECO's synthesis and edit, the frozen own checks beside the ECO's detailed route, and
+the ECO's views beside its sign-off. No sign-off run goes beside a detailed route, which takes
+about 30 GB at its peak. The block is
 one flat level, so its flat timing is `signoff`'s own and no separate flat timing run exists.
 
 The DF and Identification ECO (Gniezno-TCT plan, section DF and Identification ECO) leaves the
