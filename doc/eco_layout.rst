@@ -168,8 +168,20 @@ eco-layout-4 it never converged (5,379 violations from pass 8 to pass 64).
 The router works on the whole block even when only a few nets changed. At
 4 threads each of its first three passes took about 30 minutes on the
 trial, with 27 GB of memory at the peak, so an ECO route costs about as
-much as the block's own. The flow's own ``do-6_report`` and
-``do-gds`` write the final database, netlist, parasitics and GDS.
+much as the block's own. In eco-layout-7, with every signal net routed
+again, the route took 78 minutes at 8 threads (30.0 GB at the peak) and
+ended with no violation, and no pin went without an access point.
+
+``make eco-final`` then runs ``flow/scripts/eco_names.tcl`` on the routed
+database. ``insert_buffer`` gives a scan link buffer and its output net the
+same name, and a netlist in which a net and a cell share a name cannot be
+read by Yosys ("Cannot add cell ... a signal with the same name"), while in
+the extracted parasitics a node of such a net reads as a pin of the cell.
+In eco-layout-7 that stopped sign-off's netlist checks and dropped part of
+the parasitics of 19 nets. The script renames each net that shares a
+cell's name (24 there) and changes nothing else, so no wire moves. The
+flow's own ``do-6_report`` and ``do-gds`` then write the final database,
+netlist, parasitics and GDS.
 
 Limits of the method
 --------------------

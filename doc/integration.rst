@@ -52,141 +52,34 @@ than 30 ps apart at either corner.
      - Fast
      - Run
    * - ``core_clk`` register latency, min / mean / max (ps)
-     - 311.3 / 360.2 / 408.8
-     - 188.9 / 219.2 / 261.9
-     - route-w3-7
+     - 313.0 / 361.5 / 417.4
+     - 189.7 / 220.0 / 262.4
+     - eco-layout-7
    * - ``ctl_clk`` register latency, min / mean / max (ps)
-     - 343.2 / 369.0 / 385.8
-     - 200.6 / 217.4 / 233.0
-     - route-w3-7
+     - 343.7 / 369.7 / 386.6
+     - 201.0 / 217.8 / 233.4
+     - eco-layout-7
    * - ``ctl_clk`` mean less ``core_clk`` mean (ps, at most 30)
-     - 8.8
-     - -1.8
-     - route-w3-7
+     - 8.2
+     - -2.2
+     - eco-layout-7
 
-The plan's targets are 400 ps for the latest register and 100 ps (slow) and
-75 ps (fast) of core_clk skew. This layout meets the skew targets (97.6 ps
-slow, 73.1 ps fast) and misses the latest register at the slow corner
-(408.8 ps), and the chip's clock tree must allow for the figures as
-measured.
-
-In scan shift both clocks run at 10 ns, in phase.
-
-Resets
-======
-
-``core_rst_n`` and ``ctl_rst_n`` are asynchronous and active low, with one
-synchronizer each inside the block. They are bounded by a 941 ps maximum
-delay from the pin to the synchronizer. A reset acts only while its clock
-runs. The chip must keep the clocks running during reset and hold each
-reset low for at least two rising edges of its clock.
-
-A core reset drops ``tx_axis_tvalid`` and ``rx_axis_tready`` at once, which
-cuts any frame on either stream short. The MAC's transmit and receive paths
-must both be reset with ``core_rst_n``. The transmit path then drops the
-partial frame it was sending, and the receive path starts again on a frame
-boundary, because the block takes the first beat it accepts after a core
-reset as the start of a frame. A ctl reset alone leaves traffic running.
-
-MAC
-===
-
-The MAC adds the FCS on transmit and strips it on receive. A frame returns
-20 bytes longer than it was sent when the translator maps IPv4 to IPv6, and
-the MAC receive path must accept frames of 9,236 bytes plus FCS. A short
-IPv6 frame mapped to IPv4 can fall below the Ethernet minimum and return
-padded, which the block accepts. The MAC reports a bad FCS or other receive
-error with ``rx_axis_tuser`` on the ``tlast`` beat.
-
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 10 10 68
-
-   * - Edge
-     - Pins
-     - Layer
-     - Contents
-   * - West
-     - 583
-     - M4
-     - ``rx_axis_*`` from y 4.4 to 121.9 um, ``tx_axis_*`` from y 124.3 to
-       241.9 um
-   * - North
-     - 150
-     - M5
-     - Clocks and resets at x 91.9 to 97.9 um, ``tod_time`` at x 101.6 to
-       121.0 um, ``s_axil_*`` at x 131.4 to 185.5 um
-   * - South
-     - 33
-     - M5
-     - ``scan_en``, ``scan_in`` and ``scan_out`` at x 102.6 to 184.4 um
-
-The positions are those of run place-w3-2. The east edge has no pins, and
-the power pins are on M9 (see below).
-
-Pin order
----------
-
-Every port lies on its edge in the order below, read from the south end of
-the west edge and from the west end of the north and south edges. The bits
-of a bus lie together, lowest bit first, and each pin is on a track of its
-layer. The exact positions are in the abstract LEF and in the pin order
-file ``tct_pins.txt`` of the hand-off views, which ``scripts/views.tcl``
-generates from the final database. ``scripts/check_targets.tcl`` holds the
-database to both this table and that file.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Edge
-     - Ports in order
-   * - West
-     - ``rx_axis_tdata``, ``rx_axis_tkeep``, ``rx_axis_tlast``,
-       ``rx_axis_tuser``, ``rx_axis_tvalid``, ``rx_axis_tready``,
-       ``tx_axis_tdata``, ``tx_axis_tkeep``, ``tx_axis_tlast``,
-       ``tx_axis_tvalid``, ``tx_axis_tready``
-   * - North
-     - ``core_clk``, ``ctl_clk``, ``core_rst_n``, ``ctl_rst_n``,
-       ``tod_time``, ``s_axil_awaddr``, ``s_axil_awvalid``,
-       ``s_axil_awready``, ``s_axil_wdata``, ``s_axil_wstrb``,
-       ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_bresp``,
-       ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_araddr``,
-       ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_rdata``,
-       ``s_axil_rresp``, ``s_axil_rvalid``, ``s_axil_rready``
-   * - South
-     - ``scan_en``, ``scan_in``, ``scan_out``
-
-For example, ``rx_axis_tdata[0]`` is the southernmost pin of the west edge
-and ``tx_axis_tready`` the northernmost, and on the north edge
-``s_axil_rready`` is the pin nearest the east end.
-
-Routing over the block
-======================
-
-The block routes its signals on M2 to M7, and M8 and M9 carry its power
-grid. One M7 track in three, across the whole block, is reserved for chip
-routes between other ports. M7 tracks run north to south on a 0.064 um
-pitch from x 0.016 um, and the reserved ones are tracks 1, 4, 7 and so on,
-at x = 0.080 + 0.192 k um (989 tracks). Each carries a routing blockage in
-the block and holds no block metal, power vias included.
-
-The abstract LEF keeps these tracks open. Its M7 obstructions are strips
-over the two free tracks between reserved ones, and each strip stops
-0.048 um from a reserved track's centre, which is half a minimum wire plus
-the minimum spacing. A minimum-width chip wire on a reserved track is
-therefore legal against the block. Wider chip wires cannot use them.
-``scripts/check_targets.tcl`` fails the layout if any M7 wire or via of the
-block, signal or supply, reaches into that band.
+The figures are ``check_targets`` on the ECO's final database, which the
+chip uses, with its extracted parasitics (run by hand on eco-layout-7 with
+the frozen floorplan's database beside it). The plan's targets are 400 ps
+for the latest register and 100 ps (slow) and 75 ps (fast) of core_clk
+skew. The ECO's layout meets the fast skew target (72.7 ps) and misses the
+slow one (104.5 ps) and the latest register at the slow corner (417.4 ps);
+the frozen block measured 311.3 / 360.2 / 408.8 ps slow and 188.9 / 219.2 /
+261.9 ps fast (route-w3-7 and route-w3-8). The chip's clock tree must allow
+for the figures as measured.
 
 Power and bumps
 ===============
 
-The block draws 119.7 mW on the bench's workload at 941 ps (run route-w3-7,
-sign-off's power check at the typical corner). Of this, 111.9 mW are the
+The block draws 119.7 mW on the bench's workload at 941 ps (runs route-w3-7
+and route-w3-8, sign-off's power check at the typical corner; the ECO's
+layout eco-layout-7 also reads 119.7 mW). Of this, 111.9 mW are the
 SRAMs: their stated 4 mW (256x64) and 6 mW (256x128) each, 70 mW for the 14,
 and the rest the power in their Liberty views. The cells take 7.8 mW. That is
 2.7 W/mm2 over the core.
@@ -224,7 +117,8 @@ The grid is centred on the core and keeps only the pads whose straps fit
 inside it. The flow writes the feed points to ``power_sources.toml`` beside
 its floorplan results, 16 points a pad where its M9 and M8 straps cross.
 The sign-off IR figure rests on that model: 2.81% (19.7 mV) on VDD and
-2.50% (17.5 mV) on VSS at the power above, against 3% (run route-w3-7), so
+2.50% (17.5 mV) on VSS at the power above, against 3% (run route-w3-7; the
+ECO's layout reads 2.82% and 2.50%), so
 the grid as built (M1 and M2 rails,
 M5 and M6 straps at 5.4 um pitch, M7, and the M8 and M9 straps under the
 pads) meets the limit with 0.19 points to spare; a block drawing about 6%
@@ -244,10 +138,15 @@ of the block include the macro paths as timed with these views.
 Scan
 ====
 
-All flops are scan flops, 11,075 on 16 chains of at most 1,000 flops, stitched by
-placement, from ``scan_in[i]`` to ``scan_out[i]``. In run route-w3-7 chain 0
-holds 713 flops, chains 1 to 13 hold 714 each (all ``core_clk``), and chains
-14 and 15 hold 540 each (``ctl_clk``). The ``ctl_clk`` flops have
+All flops are scan flops, 11,075 in the frozen block and 11,167 in the
+ECO's layout, on 16 chains of at most 1,000 flops, stitched by placement,
+from ``scan_in[i]`` to ``scan_out[i]``. In the ECO's layout (eco-layout-7)
+chain 0 holds 720 flops, chain 5 holds 715, the other ``core_clk`` chains 1
+to 13 hold 721 each, and chains 14 and 15 hold 540 each (``ctl_clk``); the
+frozen block (route-w3-7) had 713 and 714. The ECO's chains were read by
+``scripts/scan_shift.py``, whose share rule then failed (chain 5 is 5.5
+flops short of the even share, 4 allowed), so its shift simulation was not
+run on them. The ``ctl_clk`` flops have
 separate chains, so no chain mixes clocks. In shift mode ``scan_en`` is 1
 and both clocks run at 10 ns in phase, with 4 ns allowed at all ports. In
 functional mode ``scan_en`` must be held at 0. The chain order follows
@@ -295,6 +194,9 @@ hold at the chip. The views are written from ``constraints/tct_views.sdc``,
 which reads the functional constraints without their driving cells,
 because the timing model counts a driving cell into every arc from an
 input, the clock ports included (about 25 ps). ``make views`` wrote them
-from the routed database of run route-w3-7 (the ECO's layout, which the chip
-is to use, has not been routed to the end yet, see eco-layout-6, so no ECO views exist); they are build results and are
+from the routed databases of runs route-w3-8 (the frozen block, into
+``build/views/``) and eco-layout-7 (``make eco-views``, the DF and
+Identification ECO, into ``build/eco/views/``). **The chip uses the ECO's
+views**, since the ECO is the design that goes to silicon; the frozen
+block's views are kept for comparison. Both sets are build results and are
 not committed.

@@ -9,7 +9,7 @@ mode, read with the sign-off SDC, with ideal clocks and placement parasitics up 
 propagated clocks from the clock tree on. Routed runs give sign-off's own figures from extracted
 parasitics. Hold is at the fast corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
 that the run did not produce. ``runs/signoff.csv`` holds the figures of the last
-recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` (route-w3-7).
+recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` and ``signoff run signoff/tct_eco.toml --record`` (route-w3-8 and eco-layout-7).
 Hold buffers are the cells named ``hold*`` in the final database. Until route-w3-4 the
 column took the sum of the resizer's ``RSZ-0032`` lines instead, which leave out part of
 the cells once the HB delay cells are in use: route-w3-1 and route-w3-4 were first given
@@ -318,6 +318,26 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 792 (second pass of the second attempt)
      - \-
      - `eco-layout-6 <eco-layout-6.rst>`_
+   * - route-w3-8
+     - GDS from one clean make signoff on a new machine, restarted at ff39c77 after its final stage; SIGNOFF PASS (--record), equal to route-w3-7
+     - +11.9
+     - 0.0
+     - 5,347
+     - +0.1
+     - 0 (global route)
+     - 0
+     - 10,120
+     - `route-w3-8 <route-w3-8.rst>`_
+   * - eco-layout-7
+     - ECO of route-w3-8 in its make signoff, every signal net routed again; sign-off FAIL on nets named as cells, then eco_names.tcl and SIGNOFF PASS (--record)
+     - +10.0
+     - 0.0
+     - 16 (added)
+     - +0.1
+     - \-
+     - 0
+     - 10,224
+     - `eco-layout-7 <eco-layout-7.rst>`_
    * - eco-layout-4
      - ECO of route-w3-6 in the clean make signoff, routed with 5,379 router violations left; sign-off FAIL
      - -68.2

@@ -10,22 +10,23 @@ mismatched, corrupted and MAC-errored frames and keeps their latency. It is one 
 ![routed layout of route-w3-7](runs/route-w3-7-routed.png)
 
 The picture is the routed layout of run route-w3-7 (macros, cells and signal wires, without the
-power grid).
+power grid), which route-w3-8 reproduced exactly.
 
 ## Targets and results
 
-**The frozen block `tct` is signed off: SIGNOFF PASS**, 28 checks passed, from run route-w3-7. That
-run is one `make signoff` in a clean worktree from an empty build folder, which built the block
-from synthesis to GDS, ran the sign-off and the own checks, and then built the ECO. It started at
-commit `77b64a3`, and the worktree moved to `e2d221e` before its detailed route ended, so that the
-route stage sourced the fixed threshold swap. The stages before the route read the same files at
-both commits (runs/route-w3-7.rst). The run's own sign-off ended SIGNOFF FAIL only on three rows of
-`signoff/pending` that no longer matched anything. With the rows removed,
-`signoff run signoff/tct.toml --record` ran again on the same database and passed (the locked
-limits were found and compared). Both modes were timed at the slow, typical and fast corners with
-extracted parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
+**The frozen block `tct` is signed off: SIGNOFF PASS**, 28 checks passed, from run route-w3-8 and,
+identically, route-w3-7. Run route-w3-8 is one `make signoff` in a clean worktree from an empty build
+folder on a new machine, which built the block from synthesis to GDS, ran
+`signoff run signoff/tct.toml --record` (SIGNOFF PASS, the locked limits found and compared) and the
+own checks, and then built and signed off the ECO (below). It started at commit `59a3d9a`; once its
+final stage had ended, make was started again at `ff39c77`, which changes only the order of the
+sign-off part of the recipe, and found every stage up to date but the GDS merge (runs/route-w3-8.rst).
+Its sign-off figures equal route-w3-7's to the last digit (`runs/signoff.csv` came out unchanged), so
+the table below and the layout picture hold for both. Both modes were timed at the slow, typical
+and fast corners with extracted parasitics. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
-| item | target | result (route-w3-7) |
+| item | target | result (route-w3-8, equal to route-w3-7) |
 |---|---|---|
 | setup, functional mode | 0 ps at 941 ps | +11.9 ps slow, +144.6 ps typical, +188.2 ps fast |
 | hold, functional mode | 0 ps | +0.1 ps fast (an SRAM write-data input, no margin), +5.6 ps typical, +6.9 ps slow |
@@ -49,22 +50,45 @@ extracted parasitics. Figures that rest on the SRAMs' typical-only views are est
 | bench, coverage, mutants, gate-level simulation | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
 | own checks | pass | views, scan shift (16 chains), scan order and reset checks pass; check_targets fails on the core_clk insertion delay at the slow corner; each check rejects its bad input |
 
-The DF and Identification ECO is not signed off, and release 1.0 is not named. In route-w3-7's
-`make signoff` the ECO's synthesis now hands unchanged registers the frozen gates, which makes
-its equivalence provable (all 11,167 registers in 29 s on eco-layout-4's layout), the edit gives
-new flops leaf buffers of their own and buffers their long scan links, and each detailed route
-attempt runs in a fresh session. Two attempts stopped in their third pass on DRT-1231, each on
-another frozen scan input, and the run was stopped during the third so that this state could
-land (runs/eco-layout-6.rst). The ECO has no routed database, sign-off, cell count or views yet.
-In eco-layout-5, on route-w3-6's database, the same route converged to 0 violations in its
-second attempt.
+**The DF and Identification ECO `tct_eco` is signed off: SIGNOFF PASS**, 29 checks passed, from run
+eco-layout-7 on route-w3-8's final database, with the locked limits found and compared
+(runs/eco-layout-7.rst). Its synthesis, edit and detailed route ran inside route-w3-8's
+`make signoff` at `ff39c77`, the route with every signal net routed again from its kept global
+route (78 minutes, 0 violations). That run's ECO sign-off failed because the edit had given 19
+scan link buffers and their nets the same names, which Yosys cannot read; `flow/scripts/eco_names.tcl`
+(`make eco-final`, commit `10e6f47`) renames such nets on the routed database without moving a
+wire, and `make signoff-eco` and `make eco-views` then ran again by hand on the result. The chip
+uses the ECO's views.
+
+| item | target | result (eco-layout-7) |
+|---|---|---|
+| setup, functional mode | 0 ps at 941 ps | +10.0 ps slow, +146.6 ps typical, +190.3 ps fast |
+| hold, functional mode | 0 ps | +0.1 ps fast (the frozen SRAM write-data input, no margin), +4.5 ps typical, +5.3 ps slow |
+| scan shift mode | 10 ns | setup +4.98 ns; hold +0.1 ps fast |
+| port registers from the clock mean | 47.05 ps | 45.9 ps slow, 39.2 ps typical, 42.4 ps fast, all 875 within |
+| clock slew at register pins | 60 ps, typical | 48.9 ps |
+| signal slew and load | 320 ps, 23.04 fF | 310.5 ps slow; 17.1 fF |
+| cells added, resized, removed | at most 1,310 (2% of route-w3-6's 65,506 cells, below 2% of route-w3-8's 65,623) | 636, 2 and 12: 650 (own count the same) |
+| cells | - | 60,091 after synthesis, 66,247 placed |
+| frozen ports, pins and order, outline, supply layers | unchanged | 0 changes each |
+| power on the workload | - | 119.7 mW at the typical corner (estimate, as above) |
+| static IR drop | 3% per rail | VDD 2.82%, VSS 2.50% |
+| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC 0 beyond the stock classes (44,180 stock markers); LVS passes |
+| bench, coverage, mutants of the patched copy | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
+| own checks of the ECO | pass | cell count, reset check on the patched copy and the synthesis reuse check pass, each rejecting its bad input; views built. Run by hand after sign-off: check_targets fails on core_clk skew 104.5 ps (100) and insertion 417.4 ps (400) at the slow corner; scan shift fails its share rule (chain 5 holds 715 flops, 720.5 the share, 4 allowed), so its shift simulation did not run |
+
+Release 1.0 is not named. Both levels pass sign-off, but no single `make signoff` has yet run at
+one commit from a clean checkout through both levels: the frozen stages of route-w3-8 read the
+same files as at the current commit, while the ECO's final stage was added after its route. The
+current commit's `make signoff` runs all of it in one go (about four hours), which did not fit
+in the session that landed this state.
 
 ## Status
 
 Closed in this state: the specification with the cases of both plan reviews and of the ECO's
 review (`doc/design_review.rst`), the self-checking bench (12 runs, one of them two reset
 tests), constraints for both modes, the flow from RTL to GDS with the project's hooks, and the
-frozen block's sign-off above. Since route-w3-6, far register groups more than 60 um from their
+sign-off of the frozen block and of the ECO above. Since route-w3-6, far register groups more than 60 um from their
 leaf take the leaf buffer's input (trial grt-w3-2), which brought the last late port register
 inside its allowance, and the routed database gets a threshold swap for setup (19 cells to SLVT
 in route-w3-7, setup -23.3 to +11.9 ps). The swap finds its cells in sessions of its own on a
@@ -74,15 +98,22 @@ copy of the database, because extraction inside the routing session once dropped
 Open:
 
 - The core_clk insertion delay target of the plan (400 ps at the slow corner) is missed by
-  8.8 ps at the latest register (408.8 ps). The latest registers' feeds were not traced.
-- Hold at the fast corner is met with 0.1 ps of margin, on a `u_stats` register into an SRAM
+  8.8 ps at the latest register (408.8 ps; 64 registers above 400 ps). A trace of route-w3-8's
+  routed database found two causes: registers below the clock gates of `u_rx.frame_clk` and
+  `u_gen.sum_clk`, whose delay is balanced on the fast corner's mean, and the way-2 valid
+  registers below a tree buffer whose net also drives port leaves up to 200 um away and three
+  SRAM clock feeds (runs/route-w3-8.rst). Fixing either means a new frozen layout, which was not
+  run.
+- Hold at the fast corner is met with 0.1 ps of margin in both levels, on a `u_stats` register into an SRAM
   write-data input. The flow's own fast-corner estimate read -4.5 ps there, so its repair
   stopped short.
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,464 markers
   in rules that stock blocks also break were not judged.
-- The ECO's detailed route (see above). The next attempt should clear the nets of every scan
-  input whose chain the patch touched before it starts, or route all nets again from the kept
-  guides.
+- The ECO's layout misses the plan's core_clk skew (104.5 ps against 100 ps) and insertion delay
+  (417.4 ps against 400 ps) at the slow corner, and its chains fail the scan shift script's share
+  rule (chain 5 holds 715 flops, the others 720 or 721), so the ECO's chains were not
+  shift-simulated; `make signoff` runs neither check on the ECO (runs/eco-layout-7.rst).
+- Release 1.0 (see above): one clean `make signoff` at one commit through both levels.
 - Sign-off's `rtl` check rests on 20,000 random cycles for 141 of 35,197 compare points
   (`u_expect.insert_entry[56]` and on, CRC-32 trees), as its note says; `equiv` proves the final
   netlist against synthesis in full.
@@ -131,8 +162,9 @@ The ECO is laid into the frozen routed database, not run through the flow again
 synthesizes it with the frozen settings and hands the registers whose logic is unchanged the
 frozen run's gates, checked by simulation against the new mapping (`make eco-synth-bad` shows the
 check failing on an inverted gate), `make eco-layout` edits the patch into the frozen
-`6_final.odb` and routes it as the flow variant `eco` (each detailed route attempt in a session of
-its own), and `make signoff-eco` runs `signoff run signoff/tct_eco.toml --record` and `make eco-count`, which holds the cells added, resized and
+`6_final.odb` and routes it as the flow variant `eco` (`make eco-edit`, then `make eco-route`, which
+routes every signal net again from its global route and ends with `make eco-final`, renaming nets
+that share a cell's name before the final database and GDS), and `make signoff-eco` runs `signoff run signoff/tct_eco.toml --record` and `make eco-count`, which holds the cells added, resized and
 removed to 2% of the frozen design and is shown to reject a larger change in CI.
 
 | folder | contents |
