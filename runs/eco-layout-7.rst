@@ -120,6 +120,10 @@ renamed database.
 Hold at the fast corner keeps +0.1 ps on the frozen block's SRAM
 write-data input, which the patch did not touch.
 
+``signoff run --release`` then passed on both levels' databases (``tct``
+29 checks, ``tct_eco`` 30, with the figures of ``runs/signoff.csv``
+compared).
+
 Two own checks of the frozen block were run by hand on the ECO's final
 database after sign-off; ``make signoff`` does not run them on the ECO:
 

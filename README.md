@@ -77,11 +77,12 @@ uses the ECO's views.
 | bench, coverage, mutants of the patched copy | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
 | own checks of the ECO | pass | cell count, reset check on the patched copy and the synthesis reuse check pass, each rejecting its bad input; views built. Run by hand after sign-off: check_targets fails on core_clk skew 104.5 ps (100) and insertion 417.4 ps (400) at the slow corner; scan shift fails its share rule (chain 5 holds 715 flops, 720.5 the share, 4 allowed), so its shift simulation did not run |
 
-Release 1.0 is not named. Both levels pass sign-off, but no single `make signoff` has yet run at
+Release 1.0 is not named. Both levels pass sign-off, and `signoff run --release` on the same
+databases passed for each (`tct` 29 checks, `tct_eco` 30, the recorded figures compared), but no single `make signoff` has yet run at
 one commit from a clean checkout through both levels: the frozen stages of route-w3-8 read the
 same files as at the current commit, while the ECO's final stage was added after its route. The
-current commit's `make signoff` runs all of it in one go (about four hours), which did not fit
-in the session that landed this state.
+current commit's `make signoff` runs all of it in one go (about four hours), and has not
+been run yet.
 
 ## Status
 
