@@ -108,7 +108,7 @@ signoff: finish
 	$(MAKE) -k signoff-eco || status=1; \
 	wait $$views || status=1; \
 	tail -n 40 $(SIGNOFF_LOGS)/eco_views.log; \
-	$(MAKE) -k eco-reset-xcheck eco-reset-xcheck-bad eco-synth-bad || status=1; \
+	$(MAKE) -k eco-reset-xcheck eco-reset-xcheck-bad eco-synth-bad eco-check-targets eco-scan-shift || status=1; \
 	exit $$status
 
 flow-clean:
@@ -185,7 +185,8 @@ views:
 TARGETS_DB ?= $(RESULTS)/6_final.odb
 TARGETS_SPEF ?= $(wildcard $(dir $(TARGETS_DB))6_final.spef)
 TARGETS_CASES = $(CI_WORK)/cases
-TARGETS_ENV = CHECK_FLOORPLAN=$(dir $(TARGETS_DB))2_floorplan.odb CHECK_SDC=constraints/tct_func.sdc \
+TARGETS_FLOORPLAN ?= $(dir $(TARGETS_DB))2_floorplan.odb
+TARGETS_ENV = CHECK_FLOORPLAN=$(TARGETS_FLOORPLAN) CHECK_SDC=constraints/tct_func.sdc \
 	CHECK_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" CHECK_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
 	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR)
 
@@ -380,6 +381,16 @@ signoff-eco:
 		--out $(ECO_WORK)/signoff --record || status=1; \
 	$(MAKE) eco-count || status=1; \
 	exit $$status
+
+# the targets that sign-off does not measure, and the scan shift through every chain, on
+# the ECO's final layout; the floorplan that the outline is held to is the frozen one, and
+# the pin order file is the ECO's view. The bad inputs of both checks are the frozen ones.
+eco-check-targets:
+	$(MAKE) check-targets TARGETS_DB=$(ECO_RESULTS)/6_final.odb TARGETS_FLOORPLAN=$(dir $(FROZEN_DB))2_floorplan.odb \
+		VIEWS=$(ECO_WORK)/views
+
+eco-scan-shift:
+	python3 scripts/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --work $(SCAN_WORK)/eco
 
 # the ECO's cells against 2% of the frozen design's, and a change that must fail it
 eco-count:

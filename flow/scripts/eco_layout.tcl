@@ -346,9 +346,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # The scan shift check holds every chain of a clock to within a few flops of the same
-# length, so the new flops of a clock are shared out evenly among its chains. Each joins
-# the nearest scan flop on its own leaf whose chain still has room, else the nearest on
-# any leaf of that clock.
+# length, so the new flops of a clock are shared out evenly among its chains: each chain
+# takes base = new / chains of them, and new % chains chains take one more, so that the
+# shares add up to the new flops exactly. A quota of ceil(new / chains) alone let the
+# nearer chains fill first, and in eco-layout-7 chain 5 took 1 of 92 flops where the
+# others took 7, which put it 5.5 flops under its share. Each new flop joins the nearest
+# scan flop on its own leaf whose chain still has room, else the nearest on any leaf of
+# that clock, so the last flops may join a distant chain (a long link gets a buffer below).
 proc chains_of_leaf {net chain_of} {
     set chains {}
     foreach iterm [net_loads $net] {
@@ -386,7 +390,9 @@ set stitched {}
 set added {}
 dict for {clock insts} $new_by_clock {
     set chains [dict get $chains_by_clock $clock]
-    set quota [expr {int(ceil(double([llength $insts]) / [llength $chains]))}]
+    set base [expr {[llength $insts] / [llength $chains]}]
+    set extra [expr {[llength $insts] % [llength $chains]}]
+    set longer 0
     set members {}
     dict for {flop chain} $chain_of {
         if {$chain in $chains} { lappend members $flop }
@@ -400,7 +406,8 @@ dict for {clock insts} $new_by_clock {
                 set other [expr {[string match *dbITerm* $item] ? [$item getInst] : $item}]
                 if {![dict exists $chain_of $other]} continue
                 set chain [dict get $chain_of $other]
-                if {[dict exists $added $chain] && [dict get $added $chain] >= $quota} continue
+                set have [expr {[dict exists $added $chain] ? [dict get $added $chain] : 0}]
+                if {$have > $base || ($have == $base && $longer >= $extra)} continue
                 set d [distance $other $x $y]
                 if {$d < $best_distance} {
                     set neighbour $other
@@ -412,6 +419,7 @@ dict for {clock insts} $new_by_clock {
         if {$neighbour eq ""} { utl::error FLW 964 "no chain with room for [$inst getName]" }
 
         set chain [dict get $chain_of $neighbour]
+        if {([dict exists $added $chain] ? [dict get $added $chain] : 0) == $base} { incr longer }
         dict incr added $chain
         dict set chain_of $inst $chain
         set previous [[$neighbour findITerm QN] getNet]
@@ -434,7 +442,7 @@ dict for {clock insts} $new_by_clock {
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$previous getName] \
                 -load_pins [list "[$inst getName]/SI"] \
                 -location [list [expr {$neighbour_x / 1000.0}] [expr {$neighbour_y / 1000.0}]] \
-                -buffer_name eco_scan -net_name eco_scan
+                -buffer_name eco_scan -net_name eco_scan_link
             set buffer [[net_driver [[$inst findITerm SI] getNet]] getInst]
             lappend new_insts $buffer
             dict set new_names [$buffer getName] 1

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[dict size $clock_nets] == 0} {
-    utl::error FLW 967 "ECO: no clock nets found, so the trees' wires cannot be kept"
+    utl::error FLW 973 "ECO: no clock nets found, so the trees' wires cannot be kept"
 }
 set cleared 0
 set kept 0
@@ -61,7 +61,7 @@ foreach net [$block getNets] {
         continue
     }
     if {[llength [$net getGuides]] == 0} {
-        utl::error FLW 968 "ECO: net [$net getName] has no global route to be routed again from"
+        utl::error FLW 974 "ECO: net [$net getName] has no global route to be routed again from"
     }
     odb::dbWire_destroy $wire
     incr cleared
