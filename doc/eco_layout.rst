@@ -111,7 +111,8 @@ removes the fillers and opens incremental global routing. It then:
    port, or the clock gate that clocks it in the patched netlist);
 #. stitches each new flop into the chain directly after the nearest scan
    flop on the same leaf, so that no chain mixes clocks and the chain order
-   by clock arrival still holds;
+   by clock arrival still holds, with each chain of the clock taking an
+   exact share of the new flops (below);
 #. gives the new flops of each leaf buffers of their own, one ``BUFx12``
    for each group of at most 10 within 20 um, placed at the group's centre
    and fed from the net above the leaf buffer;
@@ -136,6 +137,21 @@ again. A frozen cell that repair sized to another footprint is set back to
 its frozen size first, since it may not move: on route-w3-5's database one
 overlapped a neighbour and stopped the legalizer. A threshold swap keeps the
 footprint and stays.
+
+The scan shift check holds every chain of a clock within 4 flops of the
+clock's even share. With N new flops of a clock and C chains, each chain
+takes N / C of them (integer part) and N mod C chains take one more, so the
+shares add up to N; a flop goes to the nearest chained flop whose chain
+still has room. eco-layout-7 gave each chain at most the rounded-up quota
+only, so the nearer chains filled first: 13 chains took 7 of the 92 new
+core_clk flops and chain 5 took 1, which left it at 715 flops against a
+share of 720.5. With exact shares the same edit on route-w3-8's database
+gives chains of 720 and 721 flops, and the scan shift simulation passes on
+its global-route database (trial on the edit's output, not a routed
+layout). The last flops then go where room is left, so the longest links
+are 138 to 165 um (eco-layout-7: 114 to 168 um); each link over 10 um gets
+a buffer beside its neighbour. The buffer's output net has a name of its
+own (``eco_scan_linkN``), apart from the buffer's (``eco_scanN``).
 
 The leaf buffers came after eco-layout-4, where the new flops hung on the
 leaves as extra loads and 25 of them read 68.1 ps of clock slew at the
@@ -173,8 +189,8 @@ again, the route took 78 minutes at 8 threads (30.0 GB at the peak) and
 ended with no violation, and no pin went without an access point.
 
 ``make eco-final`` then runs ``flow/scripts/eco_names.tcl`` on the routed
-database. ``insert_buffer`` gives a scan link buffer and its output net the
-same name, and a netlist in which a net and a cell share a name cannot be
+database. ``insert_buffer`` gave a scan link buffer and its output net the
+same name when both were asked for under one name, as in eco-layout-7, and a netlist in which a net and a cell share a name cannot be
 read by Yosys ("Cannot add cell ... a signal with the same name"), while in
 the extracted parasitics a node of such a net reads as a pin of the cell.
 In eco-layout-7 that stopped sign-off's netlist checks and dropped part of

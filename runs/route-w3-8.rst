@@ -85,3 +85,55 @@ SRAM clock feeds on that branch take a buffer of their own near the branch
 point, so that the tree net sees one nearby load; and the gates' delay is
 balanced against the slow corner's latest register as well as the fast
 corner's mean.
+
+What-ifs on the latest registers
+--------------------------------
+
+``scripts/latency_whatif.tcl`` then edited route-w3-8's routed database in
+memory, with its extracted parasitics, one corner a session, and measured
+the core_clk latency as ``check_targets`` does. Nothing was written back
+and no timing repair ran, so the slacks show what each edit alone does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - latest, slow
+     - above 400 ps
+     - setup, slow
+     - hold, fast
+   * - none (route-w3-8 as signed off)
+     - 408.8 ps
+     - 64
+     - +11.9 ps
+     - +0.1 ps
+   * - the delay buffer ahead of the ``u_rx.frame_clk`` and
+       ``u_gen.sum_clk`` gates bypassed
+     - 405.6 ps
+     - 60
+     - -9.6 ps
+     - -2.4 ps
+   * - ``clkbuf_3_4_0_core_clk_regs`` sized from BUFx12 to BUFx16f
+     - 408.8 ps
+     - 20
+     - +3.0 ps
+     - +0.1 ps
+   * - both
+     - 405.6 ps
+     - 16
+     - -9.6 ps
+     - -2.4 ps
+
+Bypassing the gates' delay buffers takes their registers earlier (29.0 ps
+of buffer delay on the traced path of ``u_rx.header_sum[9]``), but the way-2
+valid registers then lead at 405.4 ps. The larger branch buffer
+brings those registers below 400 ps, and the gated registers then lead
+again. With both edits 16 registers remain above 400 ps, spread over other
+branches (``u_rx.event_mac_error`` at 405.6 ps, seven
+``u_sched.aging_timeout`` bits at 404 ps, eight ``u_stats.g_word[*]``
+registers), at 9.6 ps of setup and 2.4 ps of fast hold lost. The target is
+therefore not reached by mending the two causes above on the signed-off
+tree: it needs a tree built with a smaller latency spread at the slow
+corner (about 49 ps from the mean to the latest register now, 40 ps
+allowed at a 360 ps mean), which is a new frozen layout with its timing
+repair and hold buffers, not run here.

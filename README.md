@@ -177,6 +177,6 @@ removed to 2% of the frozen design and is shown to reject a larger change in CI.
 | `signoff/` | the sign-off configurations of the block and the ECO, the locked limits, the bump feed points and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table, integration notes and the ECO layout method (`eco_layout.rst`) |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | the own checks, the hand-off view script, the layout picture script, the digest terms of the DF and Identification ECO and the design description of its patched copy |
+| `scripts/` | the own checks, the hand-off view script, the layout picture script, a latency what-if on a routed database (`latency_whatif.tcl`, analysis only, no check), the digest terms of the DF and Identification ECO and the design description of its patched copy |
 | `eco/` | the ECO's patch against the frozen RTL, model and bench |
 | `tests/cases/` | the bad inputs that the own checks must reject |
