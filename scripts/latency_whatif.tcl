@@ -9,6 +9,14 @@
 #   WHATIF_GATES   clock gates whose delay buffer ahead of the clock pin is bypassed
 #                  (the gate's clock pin joins the buffer's input net), may be empty
 #   WHATIF_RESIZE  pairs of instance and master to swap, may be empty
+#   WHATIF_LIFT    a latency in ps, may be empty: the leaf buffer of every register above it
+#                  takes its input one tree level higher (from the input of the buffer that
+#                  drives it), where both are buffers, so that no clock gate is passed by
+#   WHATIF_UPSIZE  a latency in ps and a master, may be empty: the leaf buffer of every
+#                  register above it, and the buffer that drives that leaf, swapped to the
+#                  master (the swaps are printed as WHATIF_RESIZE pairs for another corner)
+#   WHATIF_LIFT_LEAVES  leaf buffers lifted so by name, may be empty (to repeat the slow
+#                  corner's choice at another corner)
 #
 # Nothing is written back. A bypassed gate's clock pin has no parasitics of its own on the
 # net that it joins (the removed buffer's input pin sat beside it), and the timing repair
@@ -66,12 +74,62 @@ foreach gate_name [expr {[info exists ::env(WHATIF_GATES)] ? $::env(WHATIF_GATES
     $pin connect $above
     puts "edit: $gate_name takes its clock from [$above getName], [$buffer getName] bypassed"
 }
-foreach {inst_name master_name} [expr {[info exists ::env(WHATIF_RESIZE)] ? $::env(WHATIF_RESIZE) : ""}] {
+set resize [expr {[info exists ::env(WHATIF_RESIZE)] ? $::env(WHATIF_RESIZE) : ""}]
+if {[info exists ::env(WHATIF_UPSIZE)] && $::env(WHATIF_UPSIZE) ne ""} {
+    lassign $::env(WHATIF_UPSIZE) limit master_name
+    set chosen {}
+    foreach row [latency_rows] {
+        if {[lindex $row 1] <= $limit} break
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $row 0]]]]]
+        set leaf [[$net getFirstOutput] getInst]
+        set upper [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+        foreach inst [list $leaf $upper] {
+            if {[string match BUF* [[$inst getMaster] getName]] && ![dict exists $chosen [$inst getName]]} {
+                dict set chosen [$inst getName] 1
+                lappend resize [$inst getName] $master_name
+            }
+        }
+    }
+    puts "upsize: $resize"
+}
+foreach {inst_name master_name} $resize {
     set inst [$block findInst $inst_name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} { puts "FAIL: cannot swap $inst_name to $master_name"; exit 1 }
     puts "edit: $inst_name [[$inst getMaster] getName] -> $master_name"
     $inst swapMaster $master
+}
+set leaves {}
+if {[info exists ::env(WHATIF_LIFT)] && $::env(WHATIF_LIFT) ne ""} {
+    foreach row [latency_rows] {
+        if {[lindex $row 1] <= $::env(WHATIF_LIFT)} break
+        set pin [get_pins [lindex $row 0]]
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        lappend leaves [[$net getFirstOutput] getInst]
+    }
+}
+foreach name [expr {[info exists ::env(WHATIF_LIFT_LEAVES)] ? $::env(WHATIF_LIFT_LEAVES) : ""}] {
+    set leaf [$block findInst $name]
+    if {$leaf eq "NULL"} { puts "FAIL: no leaf buffer $name"; exit 1 }
+    lappend leaves $leaf
+}
+if {[llength $leaves]} {
+    set lifted {}
+    foreach leaf $leaves {
+        if {[dict exists $lifted [$leaf getName]]} continue
+        dict set lifted [$leaf getName] 1
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
+        set input [$leaf findITerm A]
+        set upper [[[$input getNet] getFirstOutput] getInst]
+        if {![string match BUF* [[$upper getMaster] getName]]} {
+            puts "edit: [$leaf getName] kept, driven by [[$upper getMaster] getName] [$upper getName]"
+            continue
+        }
+        set above [[$upper findITerm A] getNet]
+        $input disconnect
+        $input connect $above
+        puts "edit: [$leaf getName] takes its input from [$above getName] above [$upper getName]"
+    }
 }
 set rows [summary after]
 
