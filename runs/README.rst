@@ -338,6 +338,16 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,224
      - `eco-layout-7 <eco-layout-7.rst>`_
+   * - grt-w3-3
+     - tree and global route on route-w3-8's placement, late leaves and their drivers sized up to BUFx16f (trial, not landed); fast skew 108.4 ps and a port register 80.8 ps after the mean
+     - -5.5 (reloaded)
+     - \-
+     - 5,383
+     - -0.5 (reloaded)
+     - 0
+     - \-
+     - \-
+     - `grt-w3-3 <grt-w3-3.rst>`_
    * - eco-layout-4
      - ECO of route-w3-6 in the clean make signoff, routed with 5,379 router violations left; sign-off FAIL
      - -68.2
