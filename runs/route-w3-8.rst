@@ -123,6 +123,18 @@ and no timing repair ran, so the slacks show what each edit alone does.
      - 16
      - -9.6 ps
      - -2.4 ps
+   * - the leaf buffer of every register above 400 ps takes its input one
+       level higher (12 leaves)
+     - 398.6 ps
+     - 0
+     - +3.6 ps
+     - -43.8 ps (fast skew 85.5 ps)
+   * - the leaf buffer of every register above 400 ps, and its driver,
+       sized from BUFx12 to BUFx16f (20 cells)
+     - 400.1 ps
+     - 1
+     - +11.9 ps
+     - +0.1 ps
 
 Bypassing the gates' delay buffers takes their registers earlier (29.0 ps
 of buffer delay on the traced path of ``u_rx.header_sum[9]``), but the way-2
@@ -131,9 +143,17 @@ brings those registers below 400 ps, and the gated registers then lead
 again. With both edits 16 registers remain above 400 ps, spread over other
 branches (``u_rx.event_mac_error`` at 405.6 ps, seven
 ``u_sched.aging_timeout`` bits at 404 ps, eight ``u_stats.g_word[*]``
-registers), at 9.6 ps of setup and 2.4 ps of fast hold lost. The target is
-therefore not reached by mending the two causes above on the signed-off
-tree: it needs a tree built with a smaller latency spread at the slow
-corner (about 49 ps from the mean to the latest register now, 40 ps
-allowed at a 360 ps mean), which is a new frozen layout with its timing
-repair and hold buffers, not run here.
+registers), at 9.6 ps of setup and 2.4 ps of fast hold lost. Taking the
+late leaves one level up overshoots: one BUFx12 stage is some 35 ps at the
+slow corner, where those registers were 1 to 9 ps late, so they become the
+earliest at the fast corner (176.5 ps), the fast skew exceeds the plan's
+75 ps and fast hold loses 43.9 ps. Sizing the late leaves and their drivers
+up to BUFx16f comes within 0.1 ps of the target with setup and hold as
+they were; BUFx24 did less (408.9 ps, 50 registers above 400 ps), since its
+larger input loads the level above. On the routed database that edit
+cannot be made, because the larger cells do not fit the routed footprints,
+so it was tried as a rule in the tree stage (grt-w3-3), where it chose
+other cells and made the tree worse. The target needs a tree built with a
+smaller latency spread at the slow corner (about 49 ps from the mean to
+the latest register now, 40 ps allowed at a 360 ps mean), which is a new
+frozen layout with its timing repair and hold buffers, not run here.
