@@ -74,6 +74,118 @@ the frozen block measured 311.3 / 360.2 / 408.8 ps slow and 188.9 / 219.2 /
 261.9 ps fast (route-w3-7 and route-w3-8). The chip's clock tree must allow
 for the figures as measured.
 
+In scan shift both clocks run at 10 ns, in phase.
+
+Resets
+======
+
+``core_rst_n`` and ``ctl_rst_n`` are asynchronous and active low, with one
+synchronizer each inside the block. They are bounded by a 941 ps maximum
+delay from the pin to the synchronizer. A reset acts only while its clock
+runs. The chip must keep the clocks running during reset and hold each
+reset low for at least two rising edges of its clock.
+
+A core reset drops ``tx_axis_tvalid`` and ``rx_axis_tready`` at once, which
+cuts any frame on either stream short. The MAC's transmit and receive paths
+must both be reset with ``core_rst_n``. The transmit path then drops the
+partial frame it was sending, and the receive path starts again on a frame
+boundary, because the block takes the first beat it accepts after a core
+reset as the start of a frame. A ctl reset alone leaves traffic running.
+
+MAC
+===
+
+The MAC adds the FCS on transmit and strips it on receive. A frame returns
+20 bytes longer than it was sent when the translator maps IPv4 to IPv6, and
+the MAC receive path must accept frames of 9,236 bytes plus FCS. A short
+IPv6 frame mapped to IPv4 can fall below the Ethernet minimum and return
+padded, which the block accepts. The MAC reports a bad FCS or other receive
+error with ``rx_axis_tuser`` on the ``tlast`` beat.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Edge
+     - Pins
+     - Layer
+     - Contents
+   * - West
+     - 583
+     - M4
+     - ``rx_axis_*`` from y 4.4 to 121.9 um, ``tx_axis_*`` from y 124.3 to
+       241.9 um
+   * - North
+     - 150
+     - M5
+     - Clocks and resets at x 91.9 to 97.9 um, ``tod_time`` at x 101.6 to
+       121.0 um, ``s_axil_*`` at x 131.4 to 185.5 um
+   * - South
+     - 33
+     - M5
+     - ``scan_en``, ``scan_in`` and ``scan_out`` at x 102.6 to 184.4 um
+
+The positions are those of run place-w3-2. The east edge has no pins, and
+the power pins are on M9 (see below).
+
+Pin order
+---------
+
+Every port lies on its edge in the order below, read from the south end of
+the west edge and from the west end of the north and south edges. The bits
+of a bus lie together, lowest bit first, and each pin is on a track of its
+layer. The exact positions are in the abstract LEF and in the pin order
+file ``tct_pins.txt`` of the hand-off views, which ``scripts/views.tcl``
+generates from the final database. ``scripts/check_targets.tcl`` holds the
+database to both this table and that file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Ports in order
+   * - West
+     - ``rx_axis_tdata``, ``rx_axis_tkeep``, ``rx_axis_tlast``,
+       ``rx_axis_tuser``, ``rx_axis_tvalid``, ``rx_axis_tready``,
+       ``tx_axis_tdata``, ``tx_axis_tkeep``, ``tx_axis_tlast``,
+       ``tx_axis_tvalid``, ``tx_axis_tready``
+   * - North
+     - ``core_clk``, ``ctl_clk``, ``core_rst_n``, ``ctl_rst_n``,
+       ``tod_time``, ``s_axil_awaddr``, ``s_axil_awvalid``,
+       ``s_axil_awready``, ``s_axil_wdata``, ``s_axil_wstrb``,
+       ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_bresp``,
+       ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_araddr``,
+       ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_rdata``,
+       ``s_axil_rresp``, ``s_axil_rvalid``, ``s_axil_rready``
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+For example, ``rx_axis_tdata[0]`` is the southernmost pin of the west edge
+and ``tx_axis_tready`` the northernmost, and on the north edge
+``s_axil_rready`` is the pin nearest the east end.
+
+Routing over the block
+======================
+
+The block routes its signals on M2 to M7, and M8 and M9 carry its power
+grid. One M7 track in three, across the whole block, is reserved for chip
+routes between other ports. M7 tracks run north to south on a 0.064 um
+pitch from x 0.016 um, and the reserved ones are tracks 1, 4, 7 and so on,
+at x = 0.080 + 0.192 k um (989 tracks). Each carries a routing blockage in
+the block and holds no block metal, power vias included.
+
+The abstract LEF keeps these tracks open. Its M7 obstructions are strips
+over the two free tracks between reserved ones, and each strip stops
+0.048 um from a reserved track's centre, which is half a minimum wire plus
+the minimum spacing. A minimum-width chip wire on a reserved track is
+therefore legal against the block. Wider chip wires cannot use them.
+``scripts/check_targets.tcl`` fails the layout if any M7 wire or via of the
+block, signal or supply, reaches into that band.
+
 Power and bumps
 ===============
 
