@@ -452,9 +452,57 @@ dict for {clock insts} $new_by_clock {
     }
 }
 foreach line $stitched { utl::info FLW 959 "scan: $line" }
+# A later flop that joins after the same neighbour takes the chain successor from behind
+# an earlier link buffer, which is then left without a load (eco-layout-7 kept 5 such
+# buffers, eco-layout-8 7), so link buffers without a load go with the sweep.
+set kept {}
+foreach inst $new_insts {
+    if {[string match eco_scan* [$inst getName]]} {
+        set link [[$inst findITerm Y] getNet]
+        if {$link eq "NULL" || ![llength [net_loads $link]]} {
+            dict unset new_names [$inst getName]
+            lappend touched_nets $link
+            continue
+        }
+    }
+    lappend kept $inst
+}
+set new_insts $kept
 set swept [sweep $block $touched_nets $new_names]
 set touched_nets [live $touched_nets]
 utl::info FLW 963 "ECO: $swept buffers swept from the scan paths"
+
+# The way back from a distant new flop to its chain successor gets a buffer beside the new
+# flop. In eco-layout-8 the new flop u_table.decide_dont_fragment, 164.5 um from its scan
+# neighbour, drove that way back to u_sched.cmd_snapshot[361]/SI from its own QN beside six
+# gates of its logic, and after detailed routing the net read 324 to 328 ps of slew at the
+# slow corner against 320 ps (sign-off FAIL), where the repair on global-route wires had
+# seen it within its margin. Only direct loads count here, after all new flops are on
+# their chains, so no later link can leave such a buffer without a load.
+set returns 0
+foreach entry $new_flops {
+    set inst [lindex $entry 0]
+    set output [[$inst findITerm QN] getNet]
+    lassign [$inst getLocation] x y
+    set far {}
+    foreach iterm [net_loads $output] {
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {($pin eq "SI" && [scan_flop $load]) || [string match scan_out_buffer_* [$load getName]]} {
+            if {[distance $load $x $y] > 10000} { lappend far "[$load getName]/$pin" }
+        }
+    }
+    if {![llength $far]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$output getName] -load_pins $far \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_scan_back -net_name eco_scan_back_link
+    set buffer [[net_driver [[[$block findInst [file dirname [lindex $far 0]]] findITerm [file tail [lindex $far 0]]] getNet]] getInst]
+    lappend new_insts $buffer
+    dict set new_names [$buffer getName] 1
+    lappend touched_nets $output [[$buffer findITerm Y] getNet]
+    incr returns
+}
+utl::info FLW 975 "ECO: $returns distant chain successors of new flops behind a buffer beside the flop"
 
 # Leaf buffers of the new flops
 # In eco-layout-4 the new flops joined the nearest leaves as extra loads, and 25 of them
