@@ -153,6 +153,20 @@ are 138 to 165 um (eco-layout-7: 114 to 168 um); each link over 10 um gets
 a buffer beside its neighbour. The buffer's output net has a name of its
 own (``eco_scan_linkN``), apart from the buffer's (``eco_scanN``).
 
+The way back from a distant new flop to its chain successor needs a buffer
+too. In eco-layout-8 a new flop 82.4 um from its neighbour drove its
+successor's scan input from its own output, beside six gates of its logic,
+and after detailed routing that net read 327.7 ps of slew at the slow
+corner against 320 ps, so sign-off failed; the repair on global-route
+wires had read 271.3 ps there and left it. Once every new flop is on its
+chain, each new flop whose successor lies more than 10 um away therefore
+gets a ``BUFx2`` beside it (``eco_scan_backN``) that drives the way back;
+on route-w3-8's database that is 35 flops, and the flop's output then reads
+92.8 ps at global route. A later flop that joins after the same neighbour
+takes the successor from behind an earlier link buffer, which is then left
+without a load (7 in eco-layout-8), and the sweep now removes such
+buffers. Neither change has been through a detailed route yet.
+
 The leaf buffers came after eco-layout-4, where the new flops hung on the
 leaves as extra loads and 25 of them read 68.1 ps of clock slew at the
 typical corner, against 60 ps allowed. A buffer fed from above the leaf

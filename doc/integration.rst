@@ -252,13 +252,13 @@ Scan
 
 All flops are scan flops, 11,075 in the frozen block and 11,167 in the
 ECO's layout, on 16 chains of at most 1,000 flops, stitched by placement,
-from ``scan_in[i]`` to ``scan_out[i]``. In the ECO's layout (eco-layout-7)
-chain 0 holds 720 flops, chain 5 holds 715, the other ``core_clk`` chains 1
-to 13 hold 721 each, and chains 14 and 15 hold 540 each (``ctl_clk``); the
-frozen block (route-w3-7) had 713 and 714. The ECO's chains were read by
-``scripts/scan_shift.py``, whose share rule then failed (chain 5 is 5.5
-flops short of the even share, 4 allowed), so its shift simulation was not
-run on them. The ``ctl_clk`` flops have
+from ``scan_in[i]`` to ``scan_out[i]``. In the ECO's layout of the release
+run (eco-layout-8) chains 0, 2 and 4 to 8 hold 720 flops and chains 1, 3
+and 9 to 13 hold 721 (``core_clk``), and chains 14 and 15 hold 540 each
+(``ctl_clk``); ``scripts/scan_shift.py`` shifted a pattern through every
+chain of it with no wrong or unknown bit. The frozen block (route-w3-7 to
+route-w3-9) has 713 and 714; eco-layout-7 had 715 on chain 5, which failed
+the script's share rule. The ``ctl_clk`` flops have
 separate chains, so no chain mixes clocks. In shift mode ``scan_en`` is 1
 and both clocks run at 10 ns in phase, with 4 ns allowed at all ports. In
 functional mode ``scan_en`` must be held at 0. The chain order follows
@@ -311,4 +311,9 @@ from the routed databases of runs route-w3-8 (the frozen block, into
 Identification ECO, into ``build/eco/views/``). **The chip uses the ECO's
 views**, since the ECO is the design that goes to silicon; the frozen
 block's views are kept for comparison. Both sets are build results and are
-not committed.
+not committed. The release run wrote both sets again, from route-w3-9 and
+eco-layout-8, but eco-layout-8 failed sign-off on slew at one new flop's
+output net (runs/eco-layout-8.rst), so the ECO views for the chip are
+those of the next release run, after the fix in the edit; until then the
+figures above are those of eco-layout-7, the last ECO layout that passed
+sign-off.

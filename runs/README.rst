@@ -9,7 +9,7 @@ mode, read with the sign-off SDC, with ideal clocks and placement parasitics up 
 propagated clocks from the clock tree on. Routed runs give sign-off's own figures from extracted
 parasitics. Hold is at the fast corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
 that the run did not produce. ``runs/signoff.csv`` holds the figures of the last
-recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` and ``signoff run signoff/tct_eco.toml --record`` (route-w3-8 and eco-layout-7).
+recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` and ``signoff run signoff/tct_eco.toml --record`` (route-w3-9, and eco-layout-7 for ``tct_eco``: eco-layout-8's ``--record`` wrote its figures too, but that run failed sign-off, so its rows were not committed).
 Hold buffers are the cells named ``hold*`` in the final database. Until route-w3-4 the
 column took the sum of the resizer's ``RSZ-0032`` lines instead, which leave out part of
 the cells once the HB delay cells are in use: route-w3-1 and route-w3-4 were first given
@@ -338,6 +338,26 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,224
      - `eco-layout-7 <eco-layout-7.rst>`_
+   * - route-w3-9
+     - GDS from the release make signoff (clean worktree, empty build folder) at ced0dd3, restarted at 9438a01 after its frozen sign-off; SIGNOFF PASS (--record) at both, equal to route-w3-8
+     - +11.9
+     - 0.0
+     - 5,347
+     - +0.1
+     - 0 (global route)
+     - 0
+     - 10,120
+     - `route-w3-9 <route-w3-9.rst>`_
+   * - eco-layout-8
+     - ECO of route-w3-9 in the release make signoff at 9438a01, exact scan shares; SIGNOFF FAIL on slew (327.7 ps at 8 pins of one new flop's output net), fix 6a039ec not routed
+     - +10.4
+     - 0.0
+     - 10 (added)
+     - +0.4
+     - \-
+     - 0
+     - 10,225
+     - `eco-layout-8 <eco-layout-8.rst>`_
    * - grt-w3-3
      - tree and global route on route-w3-8's placement, late leaves and their drivers sized up to BUFx16f (trial, not landed); fast skew 108.4 ps and a port register 80.8 ps after the mean
      - -5.5 (reloaded)

@@ -10,23 +10,24 @@ mismatched, corrupted and MAC-errored frames and keeps their latency. It is one 
 ![routed layout of route-w3-7](runs/route-w3-7-routed.png)
 
 The picture is the routed layout of run route-w3-7 (macros, cells and signal wires, without the
-power grid), which route-w3-8 reproduced exactly.
+power grid), which route-w3-8 and route-w3-9 reproduced exactly.
 
 ## Targets and results
 
-**The frozen block `tct` is signed off: SIGNOFF PASS**, 28 checks passed, from run route-w3-8 and,
-identically, route-w3-7. Run route-w3-8 is one `make signoff` in a clean worktree from an empty build
-folder on a new machine, which built the block from synthesis to GDS, ran
-`signoff run signoff/tct.toml --record` (SIGNOFF PASS, the locked limits found and compared) and the
-own checks, and then built and signed off the ECO (below). It started at commit `59a3d9a`; once its
-final stage had ended, make was started again at `ff39c77`, which changes only the order of the
-sign-off part of the recipe, and found every stage up to date but the GDS merge (runs/route-w3-8.rst).
-Its sign-off figures equal route-w3-7's to the last digit (`runs/signoff.csv` came out unchanged), so
-the table below and the layout picture hold for both. Both modes were timed at the slow, typical
-and fast corners with extracted parasitics. Figures that rest on the SRAMs' typical-only views are
-estimates.
+**The frozen block `tct` passes sign-off: SIGNOFF PASS**, 28 checks passed, in run route-w3-9, the
+release run (runs/route-w3-9.rst). That run is one `make signoff` in a clean worktree from an empty
+build folder, started at commit `ced0dd3`. After its frozen sign-off had passed, its own checks
+showed that `doc/integration.rst` had lost its pin order section, so make was stopped, the section
+was restored in `9438a01` (documents and records only), and `make signoff` was started again at
+`9438a01` in the same folder. It found every frozen stage up to date but the GDS merge, and ran the
+frozen sign-off (`signoff run signoff/tct.toml --record`, SIGNOFF PASS again, the locked limits
+found and compared), the own checks and the whole ECO (below) at `9438a01`. The frozen netlist and
+every sign-off figure equal those of route-w3-8 and route-w3-7 (`runs/signoff.csv` came out
+unchanged), so the table below and the layout picture hold for all three. Both modes were timed
+at the slow, typical and fast corners with extracted parasitics. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
-| item | target | result (route-w3-8, equal to route-w3-7) |
+| item | target | result (route-w3-9, equal to route-w3-8 and route-w3-7) |
 |---|---|---|
 | setup, functional mode | 0 ps at 941 ps | +11.9 ps slow, +144.6 ps typical, +188.2 ps fast |
 | hold, functional mode | 0 ps | +0.1 ps fast (an SRAM write-data input, no margin), +5.6 ps typical, +6.9 ps slow |
@@ -50,46 +51,52 @@ estimates.
 | bench, coverage, mutants, gate-level simulation | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
 | own checks | pass | views, scan shift (16 chains), scan order and reset checks pass; check_targets fails on the core_clk insertion delay at the slow corner; each check rejects its bad input |
 
-**The DF and Identification ECO `tct_eco` is signed off: SIGNOFF PASS**, 29 checks passed, from run
-eco-layout-7 on route-w3-8's final database, with the locked limits found and compared
-(runs/eco-layout-7.rst). Its synthesis, edit and detailed route ran inside route-w3-8's
-`make signoff` at `ff39c77`, the route with every signal net routed again from its kept global
-route (78 minutes, 0 violations). That run's ECO sign-off failed because the edit had given 19
-scan link buffers and their nets the same names, which Yosys cannot read; `flow/scripts/eco_names.tcl`
-(`make eco-final`, commit `10e6f47`) renames such nets on the routed database without moving a
-wire, and `make signoff-eco` and `make eco-views` then ran again by hand on the result. The chip
-uses the ECO's views.
+**The DF and Identification ECO `tct_eco` is not signed off: SIGNOFF FAIL** in the release run
+(eco-layout-8, runs/eco-layout-8.rst), 28 checks passed and one failed: electrical, slew at the slow
+corner in both modes, 8 pins over 320 ps (worst 327.7 ps). All 8 lie on the output net of one new
+flop, `u_table.decide_dont_fragment`, which the edit had put on a chain 82.4 um from its scan
+neighbour, and which drove the way back to its chain successor's scan input from its own output,
+beside six gates of its logic. The repair on global-route wires had read 271.3 ps there. The fix,
+commit `6a039ec`, gives every such way back a buffer beside the new flop (92.8 ps at global route
+on route-w3-8's database) and sweeps the scan link buffers that later links leave without a load
+(7 in eco-layout-8, 5 in eco-layout-7); it has not been through a detailed route and sign-off.
+The previous ECO layout, eco-layout-7 (on route-w3-8's database, its sign-off run by hand after
+`eco_names.tcl` was added), passed sign-off with 29 checks; its chains failed the scan shift
+script's share rule, which the exact shares of eco-layout-8 now meet.
 
-| item | target | result (eco-layout-7) |
-|---|---|---|
-| setup, functional mode | 0 ps at 941 ps | +10.0 ps slow, +146.6 ps typical, +190.3 ps fast |
-| hold, functional mode | 0 ps | +0.1 ps fast (the frozen SRAM write-data input, no margin), +4.5 ps typical, +5.3 ps slow |
-| scan shift mode | 10 ns | setup +4.98 ns; hold +0.1 ps fast |
-| port registers from the clock mean | 47.05 ps | 45.9 ps slow, 39.2 ps typical, 42.4 ps fast, all 875 within |
-| clock slew at register pins | 60 ps, typical | 48.9 ps |
-| signal slew and load | 320 ps, 23.04 fF | 310.5 ps slow; 17.1 fF |
-| cells added, resized, removed | at most 1,310 (2% of route-w3-6's 65,506 cells, below 2% of route-w3-8's 65,623) | 636, 2 and 12: 650 (own count the same) |
-| cells | - | 60,091 after synthesis, 66,247 placed |
-| frozen ports, pins and order, outline, supply layers | unchanged | 0 changes each |
-| power on the workload | - | 119.7 mW at the typical corner (estimate, as above) |
-| static IR drop | 3% per rail | VDD 2.82%, VSS 2.50% |
-| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC 0 beyond the stock classes (44,180 stock markers); LVS passes |
-| bench, coverage, mutants of the patched copy | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
-| own checks of the ECO | pass | cell count, reset check on the patched copy and the synthesis reuse check pass, each rejecting its bad input; views built. Run by hand after sign-off: check_targets fails on core_clk skew 104.5 ps (100) and insertion 417.4 ps (400) at the slow corner; scan shift fails its share rule (chain 5 holds 715 flops, 720.5 the share, 4 allowed), so its shift simulation did not run |
+| item | target | eco-layout-8 (release run, `9438a01`) | eco-layout-7 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | **FAIL**: electrical (slew), the other 28 pass | PASS, 29 |
+| setup, functional mode | 0 ps at 941 ps | +10.4 ps slow, +146.9 ps typical, +185.6 ps fast | +10.0 / +146.6 / +190.3 ps |
+| hold, functional mode | 0 ps | +0.4 ps fast, +5.3 ps typical, +6.6 ps slow | +0.1 / +4.5 / +5.3 ps |
+| scan shift mode | 10 ns | setup +4.98 ns; hold +0.4 ps fast | +4.98 ns; +0.1 ps |
+| port registers from the clock mean | 47.05 ps | 46.1 ps, all within | 45.9 ps |
+| clock slew at register pins | 60 ps, typical | 48.4 ps | 48.9 ps |
+| signal slew and load | 320 ps, 23.04 fF | **327.7 ps** slow at 8 pins of one net (see above) | 310.5 ps; 17.1 fF |
+| cells added, resized, removed | at most 2% of the frozen design | 639, 5 and 11: 655 against 1,312 (own count the same) | 636, 2, 12: 650 |
+| cells | - | 60,091 after synthesis, 66,251 placed | 60,091, 66,247 |
+| frozen ports, pins and order, outline, supply layers | unchanged | 0 changes each (frozen check passes) | 0 changes each |
+| power on the workload | - | 119.7 mW at the typical corner (estimate, as above) | 119.7 mW |
+| static IR drop | 3% per rail | VDD 2.82%, VSS 2.50% | 2.82%, 2.50% |
+| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC 0 beyond the stock classes (44,184 stock markers); LVS passes | the same (44,180) |
+| bench, coverage, mutants of the patched copy | pass | pass | pass |
+| scan chains | within 4 flops of the even share, shift simulation | 720 or 721 flops on chains 0 to 13, 540 on 14 and 15; SCAN SHIFT PASS | chain 5 at 715: share rule failed, not simulated |
+| core_clk skew and latest register, slow | 100 ps, 400 ps (plan) | **105.5 ps, 418.0 ps**, missed (fast skew 72.0 ps) | 104.5 ps, 417.4 ps, missed |
+| own checks of the ECO | pass | cell count, reset check on the patched copy, synthesis reuse check and scan shift pass; check_targets fails on the two figures above; views built | run by hand, see above |
 
-Release 1.0 is not named. Both levels pass sign-off, and `signoff run --release` on the same
-databases passed for each (`tct` 29 checks, `tct_eco` 30, the recorded figures compared), but no single `make signoff` has yet run at
-one commit from a clean checkout through both levels: the frozen stages of route-w3-8 read the
-same files as at the current commit, while the ECO's final stage was added after its route. The
-current commit's `make signoff` runs all of it in one go (about four hours), and has not
-been run yet.
+**Release 1.0 is not named, and the design is not signed off.** The release run (runs/route-w3-9.rst,
+runs/eco-layout-8.rst) is one `make signoff` from a clean worktree and an empty build folder,
+started at `ced0dd3` and restarted at `9438a01` after its frozen sign-off, as described above. The
+frozen block passed sign-off in it; the ECO, which is the design that goes to silicon, failed. The
+next release run starts from the commit with the fix, `make signoff` from an empty build folder,
+about four and a half hours.
 
 ## Status
 
 Closed in this state: the specification with the cases of both plan reviews and of the ECO's
 review (`doc/design_review.rst`), the self-checking bench (12 runs, one of them two reset
 tests), constraints for both modes, the flow from RTL to GDS with the project's hooks, and the
-sign-off of the frozen block and of the ECO above. Since route-w3-6, far register groups more than 60 um from their
+sign-off of the frozen block above (the ECO's layout of the release run failed it, see above). Since route-w3-6, far register groups more than 60 um from their
 leaf take the leaf buffer's input (trial grt-w3-2), which brought the last late port register
 inside its allowance, and the routed database gets a threshold swap for setup (19 cells to SLVT
 in route-w3-7, setup -23.3 to +11.9 ps). The swap finds its cells in sessions of its own on a
@@ -98,23 +105,32 @@ copy of the database, because extraction inside the routing session once dropped
 
 Open:
 
+- The ECO's sign-off (see above): eco-layout-8 failed on slew at one new flop's output net; the
+  fix `6a039ec` needs the next release run.
 - The core_clk insertion delay target of the plan (400 ps at the slow corner) is missed by
   8.8 ps at the latest register (408.8 ps; 64 registers above 400 ps). A trace of route-w3-8's
   routed database found two causes: registers below the clock gates of `u_rx.frame_clk` and
   `u_gen.sum_clk`, whose delay is balanced on the fast corner's mean, and the way-2 valid
   registers below a tree buffer whose net also drives port leaves up to 200 um away and three
-  SRAM clock feeds (runs/route-w3-8.rst). Fixing either means a new frozen layout, which was not
-  run.
-- Hold at the fast corner is met with 0.1 ps of margin in both levels, on a `u_stats` register into an SRAM
+  SRAM clock feeds (runs/route-w3-8.rst). What-ifs on that database (`scripts/latency_whatif.tcl`)
+  that bypass the gates' delay buffers, size the branch buffer up or do both still leave 405.6 ps;
+  sizing the late leaves and their drivers up to BUFx16f reaches 400.1 ps there, but the same rule
+  in the tree stage (trial grt-w3-3) chose other cells on placement parasitics and made the fast
+  skew 108.4 ps, with a port register 80.8 ps after the mean (runs/grt-w3-3.rst). The target needs
+  a tree in which the far port leaves of that branch take a buffer of their own near the branch
+  point: a new frozen layout, not run.
+- Hold at the fast corner is met with 0.1 ps of margin in the frozen block (0.4 ps in eco-layout-8), on a `u_stats` register into an SRAM
   write-data input. The flow's own fast-corner estimate read -4.5 ps there, so its repair
   stopped short.
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,464 markers
   in rules that stock blocks also break were not judged.
-- The ECO's layout misses the plan's core_clk skew (104.5 ps against 100 ps) and insertion delay
-  (417.4 ps against 400 ps) at the slow corner, and its chains fail the scan shift script's share
-  rule (chain 5 holds 715 flops, the others 720 or 721), so the ECO's chains were not
-  shift-simulated; `make signoff` runs neither check on the ECO (runs/eco-layout-7.rst).
-- Release 1.0 (see above): one clean `make signoff` at one commit through both levels.
+- The ECO's layout misses the plan's core_clk skew (105.5 ps against 100 ps) and insertion delay
+  (418.0 ps against 400 ps) at the slow corner (eco-layout-8; eco-layout-7: 104.5 and 417.4 ps). A
+  trace of eco-layout-7 found the frozen block's latest registers 8.6 ps later: the ECO's own leaf
+  buffers for its `u_rx` flops hang on the net above the `u_rx.frame_clk` leaf buffers, whose
+  root buffer then drives 12 loads and 26.2 fF instead of 8 and 16.9 fF.
+- Release 1.0 (see above): one clean `make signoff` at one commit through both levels, both
+  signed off.
 - Sign-off's `rtl` check rests on 20,000 random cycles for 141 of 35,197 compare points
   (`u_expect.insert_entry[56]` and on, CRC-32 trees), as its note says; `equiv` proves the final
   netlist against synthesis in full.
@@ -156,7 +172,9 @@ frozen files alone. Its RTL, model and bench changes are the patch `eco/tct_eco.
 `make eco-src` copies the sources to `build/eco/src` (or `ECO_SRC`) and applies the patch there,
 failing on any reject, and `make eco-function` runs the function checks on that copy through
 `signoff/tct_eco.toml`. `make eco-reset-xcheck` runs the reset check on the copy's RTL, and
-`make signoff` runs it with its bad input after the ECO's layout and sign-off.
+`make signoff` runs it with its bad input after the ECO's layout and sign-off, together with
+`make eco-check-targets` and `make eco-scan-shift`, the same target check and shift simulation on
+the ECO's final layout (their bad inputs are the frozen block's).
 
 The ECO is laid into the frozen routed database, not run through the flow again
 (`doc/eco_layout.rst`). After `make eco-src` has written the patched copy, `make eco-synth`
