@@ -52,26 +52,26 @@ than 30 ps apart at either corner.
      - Fast
      - Run
    * - ``core_clk`` register latency, min / mean / max (ps)
-     - 313.0 / 361.5 / 417.4
-     - 189.7 / 220.0 / 262.4
-     - eco-layout-7
+     - 312.9 / 361.5 / 417.7
+     - 189.5 / 220.0 / 262.4
+     - eco-layout-9
    * - ``ctl_clk`` register latency, min / mean / max (ps)
-     - 343.7 / 369.7 / 386.6
-     - 201.0 / 217.8 / 233.4
-     - eco-layout-7
+     - 344.1 / 369.5 / 386.4
+     - 201.1 / 217.7 / 233.3
+     - eco-layout-9
    * - ``ctl_clk`` mean less ``core_clk`` mean (ps, at most 30)
-     - 8.2
-     - -2.2
-     - eco-layout-7
+     - 8.0
+     - -2.3
+     - eco-layout-9
 
 The figures are ``check_targets`` on the ECO's final database, which the
-chip uses, with its extracted parasitics (run by hand on eco-layout-7 with
-the frozen floorplan's database beside it). The plan's targets are 400 ps
+chip uses, with its extracted parasitics (``make eco-check-targets`` in
+release run 1.0, with the frozen floorplan's database beside it). The plan's targets are 400 ps
 for the latest register and 100 ps (slow) and 75 ps (fast) of core_clk
-skew. The ECO's layout meets the fast skew target (72.7 ps) and misses the
-slow one (104.5 ps) and the latest register at the slow corner (417.4 ps);
+skew. The ECO's layout meets the fast skew target (73.0 ps) and misses the
+slow one (104.8 ps) and the latest register at the slow corner (417.7 ps);
 the frozen block measured 311.3 / 360.2 / 408.8 ps slow and 188.9 / 219.2 /
-261.9 ps fast (route-w3-7 and route-w3-8). The chip's clock tree must allow
+261.9 ps fast (route-w3-7 to route-w3-10). The chip's clock tree must allow
 for the figures as measured.
 
 In scan shift both clocks run at 10 ns, in phase.
@@ -190,8 +190,8 @@ Power and bumps
 ===============
 
 The block draws 119.7 mW on the bench's workload at 941 ps (runs route-w3-7
-and route-w3-8, sign-off's power check at the typical corner; the ECO's
-layout eco-layout-7 also reads 119.7 mW). Of this, 111.9 mW are the
+to route-w3-10, sign-off's power check at the typical corner; the ECO's
+layout eco-layout-9 of release 1.0 also reads 119.7 mW). Of this, 111.9 mW are the
 SRAMs: their stated 4 mW (256x64) and 6 mW (256x128) each, 70 mW for the 14,
 and the rest the power in their Liberty views. The cells take 7.8 mW. That is
 2.7 W/mm2 over the core.
@@ -252,12 +252,12 @@ Scan
 
 All flops are scan flops, 11,075 in the frozen block and 11,167 in the
 ECO's layout, on 16 chains of at most 1,000 flops, stitched by placement,
-from ``scan_in[i]`` to ``scan_out[i]``. In the ECO's layout of the release
-run (eco-layout-8) chains 0, 2 and 4 to 8 hold 720 flops and chains 1, 3
+from ``scan_in[i]`` to ``scan_out[i]``. In the ECO's layout of release
+1.0 (eco-layout-9, as in eco-layout-8) chains 0, 2 and 4 to 8 hold 720 flops and chains 1, 3
 and 9 to 13 hold 721 (``core_clk``), and chains 14 and 15 hold 540 each
 (``ctl_clk``); ``scripts/scan_shift.py`` shifted a pattern through every
 chain of it with no wrong or unknown bit. The frozen block (route-w3-7 to
-route-w3-9) has 713 and 714; eco-layout-7 had 715 on chain 5, which failed
+route-w3-10) has 713 and 714; eco-layout-7 had 715 on chain 5, which failed
 the script's share rule. The ``ctl_clk`` flops have
 separate chains, so no chain mixes clocks. In shift mode ``scan_en`` is 1
 and both clocks run at 10 ns in phase, with 4 ns allowed at all ports. In
@@ -306,14 +306,36 @@ hold at the chip. The views are written from ``constraints/tct_views.sdc``,
 which reads the functional constraints without their driving cells,
 because the timing model counts a driving cell into every arc from an
 input, the clock ports included (about 25 ps). ``make views`` wrote them
-from the routed databases of runs route-w3-8 (the frozen block, into
-``build/views/``) and eco-layout-7 (``make eco-views``, the DF and
-Identification ECO, into ``build/eco/views/``). **The chip uses the ECO's
-views**, since the ECO is the design that goes to silicon; the frozen
-block's views are kept for comparison. Both sets are build results and are
-not committed. The release run wrote both sets again, from route-w3-9 and
-eco-layout-8, but eco-layout-8 failed sign-off on slew at one new flop's
-output net (runs/eco-layout-8.rst), so the ECO views for the chip are
-those of the next release run, after the fix in the edit; until then the
-figures above are those of eco-layout-7, the last ECO layout that passed
-sign-off.
+from the routed databases of release run 1.0: route-w3-10 (the frozen
+block, into ``build/views/``) and eco-layout-9 (``make eco-views``, the DF
+and Identification ECO, into ``build/eco/views/``), both of which passed
+sign-off. **The chip uses the ECO's views**, since the ECO is the design
+that goes to silicon; the frozen block's views are kept for comparison.
+Both sets are build results and are not committed.
+
+What was checked and what was not
+=================================
+
+Release run 1.0 (``make signoff`` at ``3e92d9c``) signed both levels off
+with the project's sign-off command and ran the own checks named above.
+The chip team should know what lies outside them:
+
+- Hold at the fast corner is met by 0.02 ps in the ECO's layout
+  (eco-layout-9) and 0.1 ps in the frozen block, on a ``u_stats`` register
+  into an SRAM write-data input. Timing beside the chip's own logic, or
+  with SRAM views other than the typical-only ones, can read a miss there.
+  No flat timing of the block inside the chip was run here.
+- Every figure that rests on the SRAMs' typical-only views is an estimate:
+  their read and write paths, their power and the IR drop.
+- The plan's clock targets are missed at the slow corner: core_clk
+  insertion delay 417.7 ps against 400 ps and skew 104.8 ps against
+  100 ps in the ECO's layout (408.8 ps and 97.6 ps in the frozen block).
+  The chip's clock tree must allow for the latencies as measured (Clocks).
+- The DRC deck ran on 95 of the die's 475 windows, as sign-off samples
+  them, and markers in the rules that stock blocks also break (44,216 in
+  the ECO's layout) were not judged.
+- The kit has no LVS deck: the GDS's metal and vias were traced to the
+  cells' pins, and no device was extracted. The SRAMs are black boxes
+  taken as their LEF pins.
+- The Liberty views were built, and their figures were not compared with
+  sign-off's timing here.

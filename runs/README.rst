@@ -9,7 +9,7 @@ mode, read with the sign-off SDC, with ideal clocks and placement parasitics up 
 propagated clocks from the clock tree on. Routed runs give sign-off's own figures from extracted
 parasitics. Hold is at the fast corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
 that the run did not produce. ``runs/signoff.csv`` holds the figures of the last
-recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` and ``signoff run signoff/tct_eco.toml --record`` (route-w3-9, and eco-layout-7 for ``tct_eco``: eco-layout-8's ``--record`` wrote its figures too, but that run failed sign-off, so its rows were not committed).
+recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` and ``signoff run signoff/tct_eco.toml --record`` (route-w3-10 and eco-layout-9, release run 1.0).
 Hold buffers are the cells named ``hold*`` in the final database. Until route-w3-4 the
 column took the sum of the resizer's ``RSZ-0032`` lines instead, which leave out part of
 the cells once the HB delay cells are in use: route-w3-1 and route-w3-4 were first given
@@ -368,6 +368,26 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `grt-w3-3 <grt-w3-3.rst>`_
+   * - route-w3-10
+     - GDS from release run 1.0 (one make signoff, clean worktree, empty build folder) at 3e92d9c; SIGNOFF PASS (--record), equal to route-w3-9
+     - +11.9
+     - 0.0
+     - 5,347
+     - +0.1
+     - 0 (global route)
+     - 0
+     - 10,120
+     - `route-w3-10 <route-w3-10.rst>`_
+   * - eco-layout-9
+     - ECO of route-w3-10 in release run 1.0 at 3e92d9c, a buffer on each distant way back; SIGNOFF PASS (--record), 672 cells changed
+     - +12.4
+     - 0.0
+     - 10 (added)
+     - +0.02
+     - \-
+     - 0
+     - 10,226
+     - `eco-layout-9 <eco-layout-9.rst>`_
    * - eco-layout-4
      - ECO of route-w3-6 in the clean make signoff, routed with 5,379 router violations left; sign-off FAIL
      - -68.2

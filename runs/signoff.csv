@@ -18,17 +18,17 @@ tct,wire_length_um,713169
 tct_eco,bench_insert_cycles,3
 tct_eco,bench_lookup_cycles,3
 tct_eco,bench_refused_pct,0.45
-tct_eco,cell_area_um2,10224.2
+tct_eco,cell_area_um2,10225.8
 tct_eco,core_area_um2,44899.9
 tct_eco,die_area_um2,46765.4
-tct_eco,eco_cells,650
+tct_eco,eco_cells,672
 tct_eco,excepted_endpoints,4
 tct_eco,exceptions,5
-tct_eco,hold_slack_ns,0.000147
+tct_eco,hold_slack_ns,2.3e-05
 tct_eco,max_delays_ns,0.941
 tct_eco,period_ns,0.941
-tct_eco,power_mw,119.741
-tct_eco,setup_slack_ns,0.009998
+tct_eco,power_mw,119.742
+tct_eco,setup_slack_ns,0.012376
 tct_eco,synth_cells,60091
 tct_eco,timed_endpoints,48244
-tct_eco,wire_length_um,726834
+tct_eco,wire_length_um,726674

@@ -7,27 +7,42 @@ back against a hashed table of expectations. Per stream it counts good, lost, re
 mismatched, corrupted and MAC-errored frames and keeps their latency. It is one flat ASAP7 block,
 `tct`, clocked at 1.0625 GHz, with 14 SRAM macros at the chosen three table ways.
 
-![routed layout of route-w3-7](runs/route-w3-7-routed.png)
+![routed layout of eco-layout-9](runs/eco-layout-9-routed.png)
 
-The picture is the routed layout of run route-w3-7 (macros, cells and signal wires, without the
-power grid), which route-w3-8 and route-w3-9 reproduced exactly.
+The picture is the routed layout of run eco-layout-9, the DF and Identification ECO of release
+1.0, which goes to silicon (macros, cells and signal wires, without the power grid). The frozen
+block's layout is runs/route-w3-7-routed.png, which route-w3-8 to route-w3-10 reproduced exactly.
+
+## Release 1.0
+
+**Release 1.0 is commit `3e92d9c`.** Release run 1.0 is one `make signoff` at that commit, in a
+clean worktree from an empty build folder, 8 threads, without a stop (runs/route-w3-10.rst,
+runs/eco-layout-9.rst). It rebuilt both levels to GDS, ran `signoff run --record` on each and
+the own checks, and took 4 h 16 min. In it:
+
+- the frozen block `tct` (route-w3-10): **SIGNOFF PASS**, 28 checks passed;
+- the DF and Identification ECO `tct_eco` (eco-layout-9), the design that goes to silicon:
+  **SIGNOFF PASS**, 29 checks passed;
+- `signoff run --release` on the same build folder, run after the make with its own output
+  folder, passed on each: SIGNOFF PASS tct (29 passed) and SIGNOFF PASS tct_eco (30 passed).
+
+Sign-off's limits are met on both levels. **The design is not signed off against the whole plan,
+though**: the own check `check_targets` fails on three targets of the plan that sign-off does not
+judge, and they stay open in `signoff/pending` and under Open below, with their best figures and
+causes. They are the core_clk insertion delay at the slow corner (400 ps) in both levels, and
+the core_clk skew at the slow corner (100 ps) in the ECO. Fast-corner hold in the ECO is met
+with 0.02 ps of margin (see Open).
 
 ## Targets and results
 
-**The frozen block `tct` passes sign-off: SIGNOFF PASS**, 28 checks passed, in run route-w3-9, the
-release run (runs/route-w3-9.rst). That run is one `make signoff` in a clean worktree from an empty
-build folder, started at commit `ced0dd3`. After its frozen sign-off had passed, its own checks
-showed that `doc/integration.rst` had lost its pin order section, so make was stopped, the section
-was restored in `9438a01` (documents and records only), and `make signoff` was started again at
-`9438a01` in the same folder. It found every frozen stage up to date but the GDS merge, and ran the
-frozen sign-off (`signoff run signoff/tct.toml --record`, SIGNOFF PASS again, the locked limits
-found and compared), the own checks and the whole ECO (below) at `9438a01`. The frozen netlist and
-every sign-off figure equal those of route-w3-8 and route-w3-7 (`runs/signoff.csv` came out
-unchanged), so the table below and the layout picture hold for all three. Both modes were timed
-at the slow, typical and fast corners with extracted parasitics. Figures that rest on the SRAMs'
-typical-only views are estimates.
+The tables give release run 1.0's figures. Both modes were timed at the slow, typical and fast
+corners with extracted parasitics. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
-| item | target | result (route-w3-9, equal to route-w3-8 and route-w3-7) |
+**The frozen block `tct`**: route-w3-10. Its final netlist and every sign-off figure equal those
+of route-w3-9, route-w3-8 and route-w3-7 (`runs/signoff.csv` came out unchanged).
+
+| item | target | result (route-w3-10, equal to route-w3-7 to route-w3-9) |
 |---|---|---|
 | setup, functional mode | 0 ps at 941 ps | +11.9 ps slow, +144.6 ps typical, +188.2 ps fast |
 | hold, functional mode | 0 ps | +0.1 ps fast (an SRAM write-data input, no margin), +5.6 ps typical, +6.9 ps slow |
@@ -51,52 +66,38 @@ typical-only views are estimates.
 | bench, coverage, mutants, gate-level simulation | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
 | own checks | pass | views, scan shift (16 chains), scan order and reset checks pass; check_targets fails on the core_clk insertion delay at the slow corner; each check rejects its bad input |
 
-**The DF and Identification ECO `tct_eco` is not signed off: SIGNOFF FAIL** in the release run
-(eco-layout-8, runs/eco-layout-8.rst), 28 checks passed and one failed: electrical, slew at the slow
-corner in both modes, 8 pins over 320 ps (worst 327.7 ps). All 8 lie on the output net of one new
-flop, `u_table.decide_dont_fragment`, which the edit had put on a chain 82.4 um from its scan
-neighbour, and which drove the way back to its chain successor's scan input from its own output,
-beside six gates of its logic. The repair on global-route wires had read 271.3 ps there. The fix,
-commit `6a039ec`, gives every such way back a buffer beside the new flop (92.8 ps at global route
-on route-w3-8's database) and sweeps the scan link buffers that later links leave without a load
-(7 in eco-layout-8, 5 in eco-layout-7); it has not been through a detailed route and sign-off.
-The previous ECO layout, eco-layout-7 (on route-w3-8's database, its sign-off run by hand after
-`eco_names.tcl` was added), passed sign-off with 29 checks; its chains failed the scan shift
-script's share rule, which the exact shares of eco-layout-8 now meet.
+**The DF and Identification ECO `tct_eco`**: eco-layout-9, laid into route-w3-10's final database.
+Since eco-layout-8 (the previous release attempt, SIGNOFF FAIL on 327.7 ps of slew at one new
+flop's output net, runs/eco-layout-8.rst), the edit gives each new flop whose chain successor lies
+more than 10 um away a buffer that drives the way back (35 flops), and sweeps the scan link buffers
+that later links leave without a load.
 
-| item | target | eco-layout-8 (release run, `9438a01`) | eco-layout-7 |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | **FAIL**: electrical (slew), the other 28 pass | PASS, 29 |
-| setup, functional mode | 0 ps at 941 ps | +10.4 ps slow, +146.9 ps typical, +185.6 ps fast | +10.0 / +146.6 / +190.3 ps |
-| hold, functional mode | 0 ps | +0.4 ps fast, +5.3 ps typical, +6.6 ps slow | +0.1 / +4.5 / +5.3 ps |
-| scan shift mode | 10 ns | setup +4.98 ns; hold +0.4 ps fast | +4.98 ns; +0.1 ps |
-| port registers from the clock mean | 47.05 ps | 46.1 ps, all within | 45.9 ps |
-| clock slew at register pins | 60 ps, typical | 48.4 ps | 48.9 ps |
-| signal slew and load | 320 ps, 23.04 fF | **327.7 ps** slow at 8 pins of one net (see above) | 310.5 ps; 17.1 fF |
-| cells added, resized, removed | at most 2% of the frozen design | 639, 5 and 11: 655 against 1,312 (own count the same) | 636, 2, 12: 650 |
-| cells | - | 60,091 after synthesis, 66,251 placed | 60,091, 66,247 |
-| frozen ports, pins and order, outline, supply layers | unchanged | 0 changes each (frozen check passes) | 0 changes each |
-| power on the workload | - | 119.7 mW at the typical corner (estimate, as above) | 119.7 mW |
-| static IR drop | 3% per rail | VDD 2.82%, VSS 2.50% | 2.82%, 2.50% |
-| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC 0 beyond the stock classes (44,184 stock markers); LVS passes | the same (44,180) |
-| bench, coverage, mutants of the patched copy | pass | pass | pass |
-| scan chains | within 4 flops of the even share, shift simulation | 720 or 721 flops on chains 0 to 13, 540 on 14 and 15; SCAN SHIFT PASS | chain 5 at 715: share rule failed, not simulated |
-| core_clk skew and latest register, slow | 100 ps, 400 ps (plan) | **105.5 ps, 418.0 ps**, missed (fast skew 72.0 ps) | 104.5 ps, 417.4 ps, missed |
-| own checks of the ECO | pass | cell count, reset check on the patched copy, synthesis reuse check and scan shift pass; check_targets fails on the two figures above; views built | run by hand, see above |
-
-**Release 1.0 is not named, and the design is not signed off.** The release run (runs/route-w3-9.rst,
-runs/eco-layout-8.rst) is one `make signoff` from a clean worktree and an empty build folder,
-started at `ced0dd3` and restarted at `9438a01` after its frozen sign-off, as described above. The
-frozen block passed sign-off in it; the ECO, which is the design that goes to silicon, failed. The
-next release run starts from the commit with the fix, `make signoff` from an empty build folder,
-about four and a half hours.
+| item | target | eco-layout-9 (release run 1.0, `3e92d9c`) |
+|---|---|---|
+| sign-off | SIGNOFF PASS | **PASS**, 29 checks |
+| setup, functional mode | 0 ps at 941 ps | +12.4 ps slow, +146.4 ps typical, +189.9 ps fast |
+| hold, functional mode | 0 ps | +0.02 ps fast (a frozen `u_stats` register into an SRAM write-data input, no margin), +5.3 ps typical, +6.4 ps slow |
+| scan shift mode | 10 ns | setup +4.98 ns; hold +0.02 ps fast |
+| port registers from the clock mean | 47.05 ps | 46.0 ps slow, 39.2 ps typical, 42.4 ps fast, all 875 within |
+| clock slew at register pins | 60 ps, typical | 47.5 ps |
+| signal slew and load | 320 ps, 23.04 fF | 309.2 ps slow; 17.2 fF |
+| cells added, resized, removed | at most 2% of the frozen design | 660, 1 and 11: 672 against 1,312 (own count the same) |
+| cells | - | 60,091 after synthesis; 11,167 flops |
+| frozen ports, pins and order, outline, supply layers | unchanged | 0 changes each (frozen check passes) |
+| power on the workload | - | 119.7 mW at the typical corner (estimate, as above) |
+| static IR drop | 3% per rail | VDD 2.82% (19.7 mV), VSS 2.50% (17.5 mV) |
+| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC 0 beyond the stock classes (44,216 stock markers); LVS passes |
+| bench, coverage, mutants of the patched copy | pass | pass |
+| scan chains | within 4 flops of the even share, shift simulation | 720 or 721 flops on chains 0 to 13, 540 on 14 and 15; SCAN SHIFT PASS |
+| core_clk skew and latest register, slow | 100 ps, 400 ps (plan) | **104.8 ps, 417.7 ps**, missed (fast skew 73.0 ps) |
+| own checks of the ECO | pass | cell count, reset check on the patched copy, synthesis reuse check and scan shift pass, each rejecting its bad input; check_targets fails on the two figures above; views built |
 
 ## Status
 
 Closed in this state: the specification with the cases of both plan reviews and of the ECO's
 review (`doc/design_review.rst`), the self-checking bench (12 runs, one of them two reset
 tests), constraints for both modes, the flow from RTL to GDS with the project's hooks, and the
-sign-off of the frozen block above (the ECO's layout of the release run failed it, see above). Since route-w3-6, far register groups more than 60 um from their
+sign-off of both levels in release run 1.0 (above). Since route-w3-6, far register groups more than 60 um from their
 leaf take the leaf buffer's input (trial grt-w3-2), which brought the last late port register
 inside its allowance, and the routed database gets a threshold swap for setup (19 cells to SLVT
 in route-w3-7, setup -23.3 to +11.9 ps). The swap finds its cells in sessions of its own on a
@@ -105,8 +106,6 @@ copy of the database, because extraction inside the routing session once dropped
 
 Open:
 
-- The ECO's sign-off (see above): eco-layout-8 failed on slew at one new flop's output net; the
-  fix `6a039ec` needs the next release run.
 - The core_clk insertion delay target of the plan (400 ps at the slow corner) is missed by
   8.8 ps at the latest register (408.8 ps; 64 registers above 400 ps). A trace of route-w3-8's
   routed database found two causes: registers below the clock gates of `u_rx.frame_clk` and
@@ -118,19 +117,24 @@ Open:
   in the tree stage (trial grt-w3-3) chose other cells on placement parasitics and made the fast
   skew 108.4 ps, with a port register 80.8 ps after the mean (runs/grt-w3-3.rst). The target needs
   a tree in which the far port leaves of that branch take a buffer of their own near the branch
-  point: a new frozen layout, not run.
-- Hold at the fast corner is met with 0.1 ps of margin in the frozen block (0.4 ps in eco-layout-8), on a `u_stats` register into an SRAM
-  write-data input. The flow's own fast-corner estimate read -4.5 ps there, so its repair
-  stopped short.
+  point: a new frozen layout, not run. The frozen block's figure is that of route-w3-7 to
+  route-w3-10 alike.
+- Hold at the fast corner is met with 0.02 ps of margin in the ECO's layout (eco-layout-9) and
+  0.1 ps in the frozen block, on a frozen `u_stats` register into an SRAM write-data input. The
+  flow's own fast-corner estimate read -4.5 ps there, so its repair stopped short. A chip that
+  times the block beside its neighbours, or with SRAM views other than the typical-only ones, may
+  read a miss there; sign-off passes it, so no pending row stands for it.
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,464 markers
-  in rules that stock blocks also break were not judged.
-- The ECO's layout misses the plan's core_clk skew (105.5 ps against 100 ps) and insertion delay
-  (418.0 ps against 400 ps) at the slow corner (eco-layout-8; eco-layout-7: 104.5 and 417.4 ps). A
-  trace of eco-layout-7 found the frozen block's latest registers 8.6 ps later: the ECO's own leaf
+  (44,216 in the ECO's layout) in rules that stock blocks also break were not judged.
+- The ECO's layout misses the plan's core_clk skew (104.8 ps against 100 ps) and insertion delay
+  (417.7 ps against 400 ps) at the slow corner (eco-layout-9; eco-layout-8: 105.5 and 418.0 ps).
+  In eco-layout-8's routed database the latest register, `u_rx.header_sum[9]`, was a frozen one
+  below the `u_rx.frame_clk` gate (not traced on eco-layout-9). A trace of eco-layout-7 found the frozen block's latest registers 8.6 ps later: the ECO's own leaf
   buffers for its `u_rx` flops hang on the net above the `u_rx.frame_clk` leaf buffers, whose
-  root buffer then drives 12 loads and 26.2 fF instead of 8 and 16.9 fF.
-- Release 1.0 (see above): one clean `make signoff` at one commit through both levels, both
-  signed off.
+  root buffer then drives 12 loads and 26.2 fF instead of 8 and 16.9 fF. A what-if on
+  eco-layout-8's routed database (`scripts/latency_whatif.tcl`) that sized that root buffer from
+  BUFx12 to BUFx24 made the latest register later (419.5 ps), since the gate's ICGx1 then drives
+  the larger input; feeding the ECO's leaf buffers from elsewhere in the tree is not tried.
 - Sign-off's `rtl` check rests on 20,000 random cycles for 141 of 35,197 compare points
   (`u_expect.insert_entry[56]` and on, CRC-32 trees), as its note says; `equiv` proves the final
   netlist against synthesis in full.
