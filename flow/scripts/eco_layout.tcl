@@ -163,10 +163,24 @@ foreach inst [$block getInsts] {
 }
 
 # Dead gates go, cone by cone, and so do buffers left without a load on a scan path
+# Object handles carry memory addresses, which move with the length of the run's paths,
+# and the database hands freed ids out again in the order they were freed. Sets of nets
+# therefore go in name order, so that the ECO's layout repeats from any checkout.
+proc by_name {objects} {
+    set named {}
+    foreach object $objects {
+        if {$object ne "NULL"} { dict set named [$object getName] $object }
+    }
+    set sorted {}
+    foreach name [lsort [dict keys $named]] { lappend sorted [dict get $named $name] }
+    return $sorted
+}
+
 proc sweep {block nets keep} {
     global destroyed
+    set destroyed {}
     set swept 0
-    set frontier [lsort -unique $nets]
+    set frontier [by_name $nets]
     while {[llength $frontier]} {
         set ahead {}
         foreach net $frontier {
@@ -195,7 +209,7 @@ proc sweep {block nets keep} {
                 odb::dbNet_destroy $net
             }
         }
-        set frontier [lsort -unique $ahead]
+        set frontier [by_name [live $ahead]]
     }
     return $swept
 }
@@ -296,9 +310,9 @@ proc clock_leaves {root_net} {
             }
             if {$leaf} { lappend leaves $net }
         }
-        set frontier [lsort -unique $ahead]
+        set frontier [by_name $ahead]
     }
-    return [lsort -unique $leaves]
+    return [by_name $leaves]
 }
 
 proc distance {inst x y} {
@@ -508,18 +522,54 @@ utl::info FLW 975 "ECO: $returns distant chain successors of new flops behind a 
 # In eco-layout-4 the new flops joined the nearest leaves as extra loads, and 25 of them
 # read 68.1 ps of clock slew at the typical corner against 60 ps allowed. The new flops of
 # a leaf are grouped as the tree's leaf clusters are (at most 10 within 20 um), and each
-# group gets a BUFx12 at its centre fed from the net above the leaf buffer, so that it sees
-# about the leaf's latency.
+# group gets a BUFx12 at its centre fed from the level above the leaf buffer, so that it
+# sees about the leaf's latency.
+#
+# Hung on the net above the leaf buffers, the new leaf buffers loaded the root buffer of
+# u_rx.frame_clk with 26.2 fF where it drove 16.9 fF, and the frozen registers below it
+# came 8.6 ps later (eco-layout-7). That net's driver therefore gets a twin beside it, on
+# the same input, and the new leaf buffers hang on the twin's net. Below a clock gate the
+# twin loads the gate's ICGx1 instead, which on the global routes of release run 1.0's
+# database made the frame_clk registers 2.6 ps later still, so a root buffer fed by a gate
+# keeps the new leaf buffers on its own net.
 set by_leaf {}
 foreach entry $new_flops {
     set inst [lindex $entry 0]
     dict lappend by_leaf [[$inst findITerm CLK] getNet] $inst
 }
+set feed_twins {}
 set leaf_groups 0
 dict for {leaf flops} $by_leaf {
     set driver [[net_driver $leaf] getInst]
     set feed $leaf
     if {[string match BUF* [[$driver getMaster] getName]]} { set feed [[$driver findITerm A] getNet] }
+    set feed_driver [net_driver $feed]
+    set source ""
+    if {$feed ne $leaf && $feed_driver ne "" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+        set source [$feed_driver getInst]
+        set source_driver [net_driver [[$source findITerm A] getNet]]
+        if {$source_driver ne "" && [string match ICG* [[[$source_driver getInst] getMaster] getName]]} { set source "" }
+    }
+    if {$source ne ""} {
+        if {![dict exists $feed_twins [$feed getName]]} {
+            set index [dict size $feed_twins]
+            set twin [odb::dbInst_create $block [$source getMaster] eco_clock_feed_$index]
+            set twin_net [odb::dbNet_create $block eco_clock_feed_net_$index]
+            $twin_net setSigType CLOCK
+            set source_input [[$source findITerm A] getNet]
+            [$twin findITerm A] connect $source_input
+            [$twin findITerm Y] connect $twin_net
+            lassign [$source getLocation] source_x source_y
+            $twin setLocation $source_x $source_y
+            $twin setPlacementStatus PLACED
+            lappend new_insts $twin
+            dict set new_names [$twin getName] 1
+            lappend touched_nets $source_input $twin_net
+            dict set feed_twins [$feed getName] $twin_net
+            utl::info FLW 976 "ECO: [$twin getName] beside [$source getName], feeding the new leaf buffers of [$feed getName]"
+        }
+        set feed [dict get $feed_twins [$feed getName]]
+    }
     while {[llength $flops]} {
         lassign [[lindex $flops 0] getLocation] seed_x seed_y
         set members {}
@@ -565,7 +615,7 @@ utl::info FLW 968 "ECO: [llength $new_flops] new flops on $leaf_groups leaf buff
 # route the changed nets again
 proc destroy_wires {nets} {
     set count 0
-    foreach net [lsort -unique $nets] {
+    foreach net [by_name $nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
