@@ -741,6 +741,63 @@ is needed. No chain ends on the first stage of a synchronizer. ``scan_en``
 drives the test enable (SE) of all clock gates. In the RTL ``scan_in`` is
 unused and ``scan_out`` is tied low until the chains are stitched.
 
+SRAM input hold
+---------------
+
+The SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) come with a single
+typical view (0.7 V, 25 C), which is read at the slow and the fast corner
+alike. In it every input (``addr_in``, ``we_in``, ``ce_in`` and ``wd_in``)
+has a setup and a hold constraint of 50 ps, flat in both slews, and
+``rd_out`` follows ``clk`` by 218 ps. The macros have no write mask. A fast
+view would move these figures by an amount we do not know, so every SRAM
+input must keep a hold slack of at least 13 ps at the fast corner, on top of
+the 8 ps hold uncertainty of the constraints.
+
+The margin is made of two parts. The ASAP7 flop views show how a hold
+constraint moves from the typical to the fast view. From TT to FF the
+clock-to-output of ``SDFHx1`` (L) shrinks by a quarter, from 48.0 to 36.1 ps
+at 20 ps of clock slew and 2 fF, but the hold constraints do not shrink with
+it. At the fast corner of route-w3-10 the SRAM clock pins see at most 19 ps
+of slew and the SRAM inputs at most 144 ps, so we read the flop tables up to
+40 ps of clock slew and 160 ps of data slew. Over the D and SI pins of
+``DFFHQNx1`` to ``DFFHQNx3`` and ``SDFHx1`` to ``SDFHx4`` there, the FF view
+asks for up to 8.0 ps more hold than the TT view (``SDFHx4``, L, D rising,
+-25.2 ps against -17.2 ps), and up to 5.1 ps more for SL. We allow the SRAM
+hold the same rise. The second part is the derate. The constraints give the
+SRAM cells 10% of derate, twice that of the standard cells, because their
+views are estimates. A cell delay derate does not reach a library hold time,
+though, and the fast-corner reports show the SRAM hold at exactly 50.0 ps,
+so we add 10% of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Part
+     - Hold (ps)
+   * - Largest rise of a flop hold constraint from TT to FF
+     - 8.0
+   * - 10% of the SRAM hold constraint, which the cell derate misses
+     - 5.0
+   * - Margin
+     - 13.0
+
+``scripts/check_targets.tcl`` measures the worst hold slack of every SRAM
+input at the fast corner on the final database with its extracted
+parasitics. Inputs tied to a constant (90 bits of ``wd_in`` in the table
+SRAMs) have no path and are left out. In route-w3-10 (release run 1.0) the
+worst is +0.1 ps at ``wd_in[29]`` of ``u_stats.g_macro[0].u_sram.u_macro``,
+from the frozen register ``u_stats.g_entry[1].entry_record[284]``, and eight
+inputs lie below 13 ps. Sign-off of eco-layout-9 read +0.02 ps on the same
+kind of path. Both figures are estimates, since they rest on the typical
+SRAM views, and both layouts miss the margin.
+
+Note that the flow's own session after detailed routing read -4.5 ps on
+this path in route-w3-10. That session reads the extracted parasitics once
+for both corners, and only the slow corner gets them, so the fast corner is
+timed without the extracted wire capacitance. Read once for each corner, the
+same parasitics give +0.1 ps, as sign-off does.
+
 Floorplan
 =========
 

@@ -392,6 +392,8 @@ if {$built} {
     }
     if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
         set files $::env(CHECK_SPEF)
+        # Read the SPEF once for each corner. Read once without a corner, it reaches only the
+        # slow corner, and the fast corner is timed without wire parasitics.
         foreach corner {slow fast} file [concat $files [lrepeat [expr {2 - [llength $files]}] [lindex $files end]]] {
             read_spef -corner $corner $file
         }
@@ -449,6 +451,67 @@ if {$built} {
         if {abs($offset) > 30.0} {
             fail [format "at the %s corner the ctl_clk mean register latency is %+.1f ps from the core_clk mean, more than 30 ps" \
                 $corner $offset]
+        }
+    }
+
+    # SRAM input hold at the fast corner
+    # The SRAM views are typical at every corner, so their data, address and control
+    # inputs must keep 13 ps of hold slack on top of the clock uncertainty.
+    set sram_margin 13.0
+    set sram_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {![get_property $pin is_register_clock]} {
+                lappend sram_pins $pin
+            }
+        }
+    }
+    if {![llength $sram_pins]} {
+        fail "no SRAM input pins found, so their hold at the fast corner is not measured"
+    } else {
+        set slacks [dict create]
+        foreach path [find_timing_paths -path_delay min -corner fast -to $sram_pins \
+                -group_path_count [llength $sram_pins] -endpoint_path_count 1] {
+            dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+        }
+
+        # Inputs tied to a constant have no path and need none
+        set tied 0
+        set untimed {}
+        foreach pin $sram_pins {
+            if {[dict exists $slacks [get_full_name $pin]]} continue
+            set constant 1
+            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                if {[llength [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]} {
+                    set constant 0
+                }
+            }
+            if {$constant} {
+                incr tied
+            } else {
+                lappend untimed [get_full_name $pin]
+            }
+        }
+        if {[llength $untimed]} {
+            fail "[llength $untimed] SRAM inputs have no hold path at the fast corner, for example [lindex $untimed 0]"
+        }
+
+        if {![dict size $slacks]} {
+            fail "no SRAM input has a hold path at the fast corner"
+        } else {
+            set ranked [lsort -real -stride 2 -index 1 $slacks]
+            lassign $ranked worst_pin worst_slack
+            set short 0
+            dict for {pin slack} $slacks {
+                if {$slack < $sram_margin} { incr short }
+            }
+            puts [format "SRAM input hold at the fast corner: %d pins timed, %d tied off, worst %+.2f ps at %s, parasitics %s" \
+                [dict size $slacks] $tied $worst_slack $worst_pin $parasitics]
+            if {$short} {
+                fail [format "SRAM input hold at the fast corner of %s is %+.2f ps, below the %.0f ps margin (%d pins below it)" \
+                    $worst_pin $worst_slack $sram_margin $short]
+            }
         }
     }
 }

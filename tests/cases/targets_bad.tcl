@@ -1,5 +1,5 @@
-# tct layout with SLVT overuse, metal on reserved M7 tracks, misplaced pins, a late ctl_clk tree
-# and one late core_clk leaf
+# tct layout with SLVT overuse, metal on reserved M7 tracks, misplaced pins, a late ctl_clk tree,
+# one late core_clk leaf and one late SRAM clock
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -87,6 +87,30 @@ for {set i 0} {$i < 8} {incr i} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block case_leaf_$i]
+    [$buffer findITerm Y] connect $net
+}
+$input connect $net
+
+# four buffers ahead of one SRAM clock pin
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro $inst
+        break
+    }
+}
+set input [$macro findITerm clk]
+set net [$input getNet]
+foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+}
+for {set i 0} {$i < 4} {incr i} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] case_sram_delay_$i]
+    $buffer setLocation $x [expr {$y + 1080 * ($i + 1)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block case_sram_clock_$i]
     [$buffer findITerm Y] connect $net
 }
 $input connect $net
