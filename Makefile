@@ -38,7 +38,8 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 .PHONY: ci synth floorplan global-place place cts route finish signoff power-sources flow-logs flow-logs-bad check-layout check-layout-bad \
 	signoff-function signoff-early flow-clean views check-targets check-targets-bad \
 	scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad reset-lookup-bad \
-	eco-synth eco-synth-bad eco-layout eco-edit eco-route eco-final signoff-eco eco-count eco-count-bad eco-views
+	eco-synth eco-synth-bad eco-layout eco-edit eco-route eco-final signoff-eco eco-count eco-count-bad eco-views \
+	hold-count hold-count-bad eco-hold-count eco-check-targets eco-scan-shift
 
 # CI judges structure, not slack, so its placement runs without the timing and
 # routability passes, which take most of the time at this size
@@ -79,7 +80,7 @@ power-sources:
 # Everything from a clean checkout to GDS, then sign-off and the project's own checks.
 # The own checks all run, and make fails at the end if any of them failed.
 OWN_CHECKS = views check-targets check-targets-bad scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad \
-	reset-lookup-bad
+	reset-lookup-bad hold-count hold-count-bad
 
 # The ECO follows on the frozen database whatever the frozen verdict, and make fails at
 # the end if any part failed. --record renews runs/signoff.csv from this run. To keep the
@@ -108,7 +109,7 @@ signoff: finish
 	$(MAKE) -k signoff-eco || status=1; \
 	wait $$views || status=1; \
 	tail -n 40 $(SIGNOFF_LOGS)/eco_views.log; \
-	$(MAKE) -k eco-reset-xcheck eco-reset-xcheck-bad eco-synth-bad eco-check-targets eco-scan-shift || status=1; \
+	$(MAKE) -k eco-reset-xcheck eco-reset-xcheck-bad eco-synth-bad eco-check-targets eco-scan-shift eco-hold-count || status=1; \
 	exit $$status
 
 flow-clean:
@@ -205,9 +206,28 @@ check-targets-bad:
 	@for fault in 'SLVT cells are' 'cross the centre line of a reserved M7 track' 'of a reserved M7 track.s centre' \
 		'follows bit 4 of tx_axis_tdata' 'along the north edge is core_clk, the documentation gives tod_time' \
 		'scan_en on the west edge' 'in the pin order file' 'mean register latency is' \
-		'core_clk skew at the slow corner' 'ctl_clk insertion delay at the slow corner'; do \
+		'core_clk skew at the slow corner' 'ctl_clk insertion delay at the slow corner' \
+		'SRAM input hold at the fast corner of'; do \
 		grep -q "$$fault" $(TARGETS_CASES)/targets_bad.log || { echo "not reported: $$fault"; exit 1; }; done
 	@echo "check_targets rejects the bad layout"
+
+# hold buffers of the final layout by the endpoints they delay, and a buffer that reaches none
+HOLD_DB ?= $(RESULTS)/6_final.odb
+HOLD_WORK = $(CI_WORK)/hold
+
+hold-count:
+	@mkdir -p $(HOLD_WORK)
+	HOLD_DB=$(HOLD_DB) HOLD_LIST=$(HOLD_WORK)/$(notdir $(basename $(HOLD_DB)))_$(if $(findstring /eco/,$(HOLD_DB)),eco,frozen).txt \
+		$(OPENROAD) scripts/hold_count.tcl
+
+hold-count-bad:
+	@mkdir -p $(HOLD_WORK)
+	CASE_INPUT=$(HOLD_DB) CASE_OUTPUT=$(HOLD_WORK)/hold_bad.odb $(OPENROAD) tests/cases/hold_count_bad.tcl
+	@if HOLD_DB=$(HOLD_WORK)/hold_bad.odb $(OPENROAD) scripts/hold_count.tcl > $(HOLD_WORK)/hold_bad.log 2>&1; then \
+		echo "hold_count passed a hold buffer that reaches no endpoint"; exit 1; fi
+	@grep -q 'reaches no register, latch, clock gate, macro or output port' $(HOLD_WORK)/hold_bad.log || \
+		{ echo "unconnected hold buffer not reported"; exit 1; }
+	@echo "hold_count rejects the unconnected hold buffer"
 
 # scan shift simulation through every chain, and two broken chains that must fail it
 SCAN_ODB ?= $(PLACED)
@@ -391,6 +411,9 @@ eco-check-targets:
 
 eco-scan-shift:
 	python3 scripts/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --work $(SCAN_WORK)/eco
+
+eco-hold-count:
+	$(MAKE) hold-count HOLD_DB=$(ECO_RESULTS)/6_final.odb
 
 # the ECO's cells against 2% of the frozen design's, and a change that must fail it
 eco-count:
