@@ -248,6 +248,16 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 9,457
      - `route-w3-1 <route-w3-1.rst>`_
+   * - eco-function-1
+     - bench, coverage, mutants of the DF and Identification ECO's patched copy
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `eco-function-1 <eco-function-1.rst>`_
    * - route-w3-2
      - clock tree and repair (setup RTL changes), stopped for the port registers
      - -5.2 (tree)
@@ -268,6 +278,16 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `route-w3-2 <route-w3-2.rst>`_
+   * - eco-trial-1
+     - ECO edit of route-w4-1 and global route; detailed route not finished
+     - +4.5 (flow estimate, global route)
+     - \-
+     - \-
+     - -49.0 (flow estimate, frozen path)
+     - \-
+     - \-
+     - \-
+     - `eco-trial-1 <eco-trial-1.rst>`_
    * - route-w3-4
      - GDS; whole sign-off run of record (--record), SIGNOFF FAIL on stale pending rows, 5 items now pending
      - -32.7
@@ -278,6 +298,36 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 9,971
      - `route-w3-4 <route-w3-4.rst>`_
+   * - eco-layout-1
+     - ECO edit of route-w3-4, global route, 3 detailed-route passes; stopped (memory)
+     - +57.3 (flow estimate)
+     - \-
+     - 33
+     - -62.4 (flow estimate)
+     - \-
+     - 684 (third pass)
+     - \-
+     - `eco-layout-1 <eco-layout-1.rst>`_
+   * - cts-w3-10
+     - clock tree trial on the placement of route-w3-5, long feeds buffered after the leaf lifts; not kept
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `cts-w3-10 <cts-w3-10.rst>`_
+   * - eco-layout-2
+     - ECO edit of route-w3-4, routed to 0 violations; final report stopped by hand
+     - +57.3 (flow estimate)
+     - \-
+     - 33
+     - -62.4 (flow estimate, scan enable pins)
+     - \-
+     - 0
+     - \-
+     - `eco-layout-2 <eco-layout-2.rst>`_
    * - route-w3-5
      - GDS from a clean make signoff; whole sign-off run of record (--record), SIGNOFF OPEN on 3 groups
      - -8.6
@@ -288,6 +338,36 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,052
      - `route-w3-5 <route-w3-5.rst>`_
+   * - eco-layout-3
+     - ECO edit of route-w3-5, global route; detailed route restarted after DRT-1231, not finished
+     - +25.0 (flow estimate)
+     - \-
+     - 13
+     - -41.5 (flow estimate, frozen path)
+     - \-
+     - 9,642 (first pass of the second route)
+     - \-
+     - `eco-layout-3 <eco-layout-3.rst>`_
+   * - eco-xcheck-1
+     - four-state reset check with a lookup after a core reset, frozen RTL and the ECO's patched copy
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `eco-xcheck-1 <eco-xcheck-1.rst>`_
+   * - grt-w3-1
+     - clock tree and global route trial on the placement of route-w3-5, far groups by location, repair margins
+     - +2.68 (flow estimate)
+     - 0.0
+     - \-
+     - +0.53 (flow estimate)
+     - 0
+     - \-
+     - \-
+     - `grt-w3-1 <grt-w3-1.rst>`_
    * - route-w3-6
      - GDS from one clean make signoff; whole sign-off run of record (--record), SIGNOFF FAIL on stale pending rows, open on slack and 1 port register
      - -6.4
@@ -298,6 +378,46 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,107
      - `route-w3-6 <route-w3-6.rst>`_
+   * - eco-layout-4
+     - ECO of route-w3-6 in the clean make signoff, routed with 5,379 router violations left; sign-off FAIL
+     - -68.2
+     - -0.3402
+     - 22
+     - -13.2
+     - \-
+     - 5,379 (router)
+     - \-
+     - `eco-layout-4 <eco-layout-4.rst>`_
+   * - grt-w3-2
+     - clock tree and global route trial on the placement of route-w3-6, far groups more than 60 um from their leaf fed from above it
+     - -24.69 (flow estimate)
+     - -0.245
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `grt-w3-2 <grt-w3-2.rst>`_
+   * - vt-swap-1
+     - threshold swap trial on route-w3-6's routed database
+     - +6.0 (flow, extracted)
+     - \-
+     - \-
+     - +2.2 (flow, extracted)
+     - \-
+     - \-
+     - \-
+     - `vt-swap-1 <vt-swap-1.rst>`_
+   * - eco-layout-5
+     - ECO of route-w3-6, routed to 0 violations in a fresh session; swap step aborted, no final database
+     - -69.7 (flow, extracted)
+     - \-
+     - 16
+     - +0.6 (flow, extracted)
+     - \-
+     - 0
+     - \-
+     - `eco-layout-5 <eco-layout-5.rst>`_
    * - route-w3-7
      - GDS from one clean make signoff; sign-off run again with the stale pending rows removed (--record): SIGNOFF PASS
      - +11.9
@@ -388,123 +508,3 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,226
      - `eco-layout-9 <eco-layout-9.rst>`_
-   * - eco-layout-4
-     - ECO of route-w3-6 in the clean make signoff, routed with 5,379 router violations left; sign-off FAIL
-     - -68.2
-     - -0.3402
-     - 22
-     - -13.2
-     - \-
-     - 5,379 (router)
-     - \-
-     - `eco-layout-4 <eco-layout-4.rst>`_
-   * - eco-layout-1
-     - ECO edit of route-w3-4, global route, 3 detailed-route passes; stopped (memory)
-     - +57.3 (flow estimate)
-     - \-
-     - 33
-     - -62.4 (flow estimate)
-     - \-
-     - 684 (third pass)
-     - \-
-     - `eco-layout-1 <eco-layout-1.rst>`_
-   * - eco-layout-2
-     - ECO edit of route-w3-4, routed to 0 violations; final report stopped by hand
-     - +57.3 (flow estimate)
-     - \-
-     - 33
-     - -62.4 (flow estimate, scan enable pins)
-     - \-
-     - 0
-     - \-
-     - `eco-layout-2 <eco-layout-2.rst>`_
-   * - eco-layout-3
-     - ECO edit of route-w3-5, global route; detailed route restarted after DRT-1231, not finished
-     - +25.0 (flow estimate)
-     - \-
-     - 13
-     - -41.5 (flow estimate, frozen path)
-     - \-
-     - 9,642 (first pass of the second route)
-     - \-
-     - `eco-layout-3 <eco-layout-3.rst>`_
-   * - cts-w3-10
-     - clock tree trial on the placement of route-w3-5, long feeds buffered after the leaf lifts; not kept
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - `cts-w3-10 <cts-w3-10.rst>`_
-   * - grt-w3-1
-     - clock tree and global route trial on the placement of route-w3-5, far groups by location, repair margins
-     - +2.68 (flow estimate)
-     - 0.0
-     - \-
-     - +0.53 (flow estimate)
-     - 0
-     - \-
-     - \-
-     - `grt-w3-1 <grt-w3-1.rst>`_
-   * - grt-w3-2
-     - clock tree and global route trial on the placement of route-w3-6, far groups more than 60 um from their leaf fed from above it
-     - -24.69 (flow estimate)
-     - -0.245
-     - \-
-     - \-
-     - 0
-     - \-
-     - \-
-     - `grt-w3-2 <grt-w3-2.rst>`_
-   * - vt-swap-1
-     - threshold swap trial on route-w3-6's routed database
-     - +6.0 (flow, extracted)
-     - \-
-     - \-
-     - +2.2 (flow, extracted)
-     - \-
-     - \-
-     - \-
-     - `vt-swap-1 <vt-swap-1.rst>`_
-   * - eco-layout-5
-     - ECO of route-w3-6, routed to 0 violations in a fresh session; swap step aborted, no final database
-     - -69.7 (flow, extracted)
-     - \-
-     - 16
-     - +0.6 (flow, extracted)
-     - \-
-     - 0
-     - \-
-     - `eco-layout-5 <eco-layout-5.rst>`_
-   * - eco-function-1
-     - bench, coverage, mutants of the DF and Identification ECO's patched copy
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - `eco-function-1 <eco-function-1.rst>`_
-   * - eco-trial-1
-     - ECO edit of route-w4-1 and global route; detailed route not finished
-     - +4.5 (flow estimate, global route)
-     - \-
-     - \-
-     - -49.0 (flow estimate, frozen path)
-     - \-
-     - \-
-     - \-
-     - `eco-trial-1 <eco-trial-1.rst>`_
-   * - eco-xcheck-1
-     - four-state reset check with a lookup after a core reset, frozen RTL and the ECO's patched copy
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - `eco-xcheck-1 <eco-xcheck-1.rst>`_
