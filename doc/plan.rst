@@ -793,10 +793,12 @@ kind of path. Both figures are estimates, since they rest on the typical
 SRAM views, and both layouts miss the margin.
 
 Note that the flow's own session after detailed routing read -4.5 ps on
-this path in route-w3-10. That session reads the extracted parasitics once
-for both corners, and only the slow corner gets them, so the fast corner is
+this path in route-w3-10. That session read the extracted parasitics once
+for both corners, and only the slow corner got them, so the fast corner was
 timed without the extracted wire capacitance. Read once for each corner, the
-same parasitics give +0.1 ps, as sign-off does.
+same parasitics give +0.1 ps, as sign-off does, and the session now reads
+them so. It repairs setup only, so the margin has to come from the hold
+repair before it, which works on global-route wires.
 
 Floorplan
 =========

@@ -12,7 +12,11 @@ if {$::env(VT_SWAP_STEP) eq "extract"} {
     exit
 }
 
-read_spef $::env(VT_SWAP_LIST).spef
+# Read without a corner, the parasitics reach only the slow corner, and the fast corner was
+# timed without wire load (-4.5 ps of hold in route-w3-10 where sign-off read +0.1 ps)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(VT_SWAP_LIST).spef
+}
 source [file join [file dirname [info script]] vt_swap.tcl]
 lassign $::env(VT_SWAP_LIMITS) setup_margin hold_floor max_swaps
 set swaps [vt_swap::repair $setup_margin $hold_floor $max_swaps]
