@@ -277,7 +277,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TCT_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] gate_balance.tcl]
-balance_clock_gates 10
+balance_clock_gates 10 405.0
 detailed_placement
 estimate_parasitics -placement
 
@@ -285,33 +285,40 @@ estimate_parasitics -placement
 # A buffer at the end of a long wire from its feed comes late at the fast corner, where
 # wire delay weighs most, and the SRAM inputs need 50 ps of hold there. Each SRAM whose
 # early arrival at the fast corner lies more than 5 ps after the core mean moves its
-# buffer's input one level up the tree, as long as that helps.
-set ::clock_tree_built 1
-read_sdc $::env(TCT_SDC)
-estimate_parasitics -placement
-set core_mean [mean_clock_arrival core_clk fast]
-foreach entry $::tct_sram_clocks {
-    set inst_name [lindex $entry 0]
-    set clock_pin [get_pins "$inst_name/clk"]
-    set buffer [net_driver_inst [[[$block findInst $inst_name] findITerm clk] getNet]]
-    set buffer_input [$buffer findITerm A]
-    for {set step 0} {$step < 3} {incr step} {
-        set arrival [get_property $clock_pin arrival_min_rise]
-        if {$arrival - $core_mean <= 5.0} break
-        set driver [net_driver_inst [$buffer_input getNet]]
-        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
-        set before [$buffer_input getNet]
-        $buffer_input connect [[$driver findITerm A] getNet]
-        estimate_parasitics -placement
-        if {[get_property $clock_pin arrival_min_rise] >= $arrival} {
-            $buffer_input connect $before
+# buffer's input one level up the tree, as long as that helps. Port balancing later puts
+# delay buffers ahead of some leaves, and in route-w3-10 one of them (port_leaf_delay_0)
+# stood above the clock of u_gen.g_template[0], whose inputs then took 527 hold buffers,
+# so the step runs again after the port balance.
+proc sram_clocks_early {} {
+    set block [ord::get_db_block]
+    set ::clock_tree_built 1
+    read_sdc $::env(TCT_SDC)
+    estimate_parasitics -placement
+    set core_mean [mean_clock_arrival core_clk fast]
+    foreach entry $::tct_sram_clocks {
+        set inst_name [lindex $entry 0]
+        set clock_pin [get_pins "$inst_name/clk"]
+        set buffer [net_driver_inst [[[$block findInst $inst_name] findITerm clk] getNet]]
+        set buffer_input [$buffer findITerm A]
+        for {set step 0} {$step < 3} {incr step} {
+            set arrival [get_property $clock_pin arrival_min_rise]
+            if {$arrival - $core_mean <= 5.0} break
+            set driver [net_driver_inst [$buffer_input getNet]]
+            if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+            set before [$buffer_input getNet]
+            $buffer_input connect [[$driver findITerm A] getNet]
             estimate_parasitics -placement
-            break
+            if {[get_property $clock_pin arrival_min_rise] >= $arrival} {
+                $buffer_input connect $before
+                estimate_parasitics -placement
+                break
+            }
         }
+        puts [format "post_cts: %s clk early at %.1f ps, core mean %.1f ps, fast corner" $inst_name \
+            [get_property $clock_pin arrival_min_rise] $core_mean]
     }
-    puts [format "post_cts: %s clk early at %.1f ps, core mean %.1f ps, fast corner" $inst_name \
-        [get_property $clock_pin arrival_min_rise] $core_mean]
 }
+sram_clocks_early
 
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -346,6 +353,22 @@ port_balance::balance 25.0
 port_balance::adjust_leaves 25.0
 port_balance::balance 25.0
 port_balance::adjust_leaves 25.0
+port_balance::balance 25.0
+detailed_placement
+
+# Far branch loads and late leaves (tree_trim.tcl)
+# The placement estimate here read the registers 18 ps later on average than the routed
+# wires of route-w3-10 did, and none that it put below 410 ps ended above 397 ps there, so
+# the latest register is held to 405 ps here and in the gates' balance.
+source [file join [file dirname [info script]] tree_trim.tcl]
+tree_trim::split_far_loads 60
+detailed_placement
+estimate_parasitics -placement
+port_balance::balance 25.0
+estimate_parasitics -placement
+tree_trim::lift_late_leaves core_clk slow 405.0
+detailed_placement
+estimate_parasitics -placement
 port_balance::balance 25.0
 detailed_placement
 
