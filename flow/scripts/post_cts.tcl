@@ -361,16 +361,13 @@ detailed_placement
 # wires of route-w3-10 did, and none that it put below 410 ps ended above 397 ps there, so
 # the latest register is held to 405 ps here and in the gates' balance.
 source [file join [file dirname [info script]] tree_trim.tcl]
-tree_trim::split_far_loads 60
-detailed_placement
-estimate_parasitics -placement
-port_balance::balance 25.0
 estimate_parasitics -placement
 tree_trim::lift_late_leaves core_clk slow 405.0
 detailed_placement
 estimate_parasitics -placement
 port_balance::balance 25.0
 detailed_placement
+sram_clocks_early
 
 # Scan chains reordered inside each chain by clock leaf, latest first (scan_order.tcl).
 # On the tree of route-w4-1 this took the fast-corner hold misses before repair from
