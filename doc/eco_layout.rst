@@ -115,7 +115,8 @@ removes the fillers and opens incremental global routing. It then:
    exact share of the new flops (below);
 #. gives the new flops of each leaf buffers of their own, one ``BUFx12``
    for each group of at most 10 within 20 um, placed at the group's centre
-   and fed from the net above the leaf buffer;
+   and fed from the level above the leaf buffer, through a twin of that
+   level's driver beside it except where a clock gate drives that driver;
 #. destroys the wires of every net whose pins changed and ends incremental
    global routing.
 
@@ -170,7 +171,22 @@ buffers. Neither change has been through a detailed route yet.
 The leaf buffers came after eco-layout-4, where the new flops hung on the
 leaves as extra loads and 25 of them read 68.1 ps of clock slew at the
 typical corner, against 60 ps allowed. A buffer fed from above the leaf
-buffer puts its flops at about the leaf's latency.
+buffer puts its flops at about the leaf's latency. Hung on that net itself,
+the new leaf buffers slowed the frozen leaves beside them (the root buffer
+of ``u_rx.frame_clk`` drove 26.2 fF where it had driven 16.9 fF, and its
+registers came 8.6 ps later in eco-layout-7), so since eco-layout-10 they
+hang on a twin of the net's driver. Below a clock gate the twin would load
+the gate's ``ICGx1``, which made the ``u_rx.frame_clk`` registers later still
+on global-route wires, so a root buffer fed by a gate keeps them on its own
+net. Six twins went in, and the latest register of the ECO's layout moved
+from 417.7 to 417.5 ps (eco-layout-10).
+
+Every set of nets that the script walks or sweeps is taken in name order.
+Tcl handles carry memory addresses, which move with the length of the work
+folder's path, and the database hands out the ids of destroyed cells again
+in the order they were destroyed, so a sweep in handle order gave other ids
+to the cells created after it, and another layout, from another folder
+(runs/eco-repeat-1.rst).
 
 ``flow/scripts/eco_route.tcl`` then runs detailed routing, antenna repair
 with a detailed route after each round, the threshold swap for setup that

@@ -800,6 +800,62 @@ same parasitics give +0.1 ps, as sign-off does, and the session now reads
 them so. It repairs setup only, so the margin has to come from the hold
 repair before it, which works on global-route wires.
 
+Hold buffers
+------------
+
+Hold repair names its buffers ``holdN``, and ``scripts/hold_count.tcl``
+counts them on a final database by the endpoints that they delay: shift
+links (scan inputs and ``scan_out`` ports), SRAM inputs, and functional
+short paths (everything else). A buffer whose cone reaches several classes
+counts once, in that order, because a scan link carries no logic and an
+SRAM input needs 50 ps of hold. Note that the repair's own count
+(``RSZ-0032``) starts again from zero whenever it takes a buffer back, so
+the logs understate it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (route-w3-10)
+     - after the tree
+     - after global routing
+     - main cause
+   * - shift links
+     - 467
+     - 799
+     - links between banks behind different clock gates, whose clock paths
+       part at the gate and share little pessimism credit
+   * - SRAM inputs
+     - 2,826
+     - 3,173
+     - the 50 ps hold of the SRAM views, and template SRAM clocks 30 to
+       80 ps after the ``u_ctl`` registers that write them
+   * - functional short paths
+     - 928
+     - 1,375
+     - paths between gated banks, and 324 on MAC input ports
+   * - total
+     - 4,221
+     - 5,347
+     - 8.1% of the placed cells
+
+The four template SRAMs take 1,627 of the SRAM buffers. The clock of
+``u_gen.g_template[0]`` hangs below a port leaf's delay buffer and came 77 ps
+late, and its inputs alone took 527. Of the 769 scan links with a buffer,
+579 join banks behind different gates, while 87 of the 9,441 links inside
+one leaf needed one. About 150 buffers on links inside one tree come from
+the 15 ps margin of the repair after global routing alone, and a read of
+the routed wires (one HB4 cell gives 35 to 45 ps where most paths lack 5 to
+15 ps) puts some 1,200 buffers of the total above what the paths need.
+
+A new tree should need fewer than 5,347 for these reasons, class by class:
+shift links about 650 (the same-tree surplus gone, the crossings between
+gated banks kept, since the chains stay as stitched), SRAM inputs about
+2,700 (``u_gen.g_template[0]`` fed at the mean like the other templates, at
+about 300 buffers each), functional paths about 1,400. That is about 4,750
+in all. Trials grt-w3-4 and grt-w3-5 did not get there (6,876 and 5,777),
+because the gates that lost their delay buffers to the latency limit made
+their banks early at the fast corner.
+
 Floorplan
 =========
 
