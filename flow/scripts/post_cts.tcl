@@ -314,9 +314,63 @@ proc sram_clocks_early {} {
                 break
             }
         }
+        if {[get_property $clock_pin arrival_min_rise] - $core_mean > 5.0} {
+            sram_feed_nearest_mean $clock_pin $buffer_input $core_mean
+        }
         puts [format "post_cts: %s clk early at %.1f ps, core mean %.1f ps, fast corner" $inst_name \
             [get_property $clock_pin arrival_min_rise] $core_mean]
     }
+}
+
+# An SRAM still late after the walk up takes its feed from the core_clk tree net nearby
+# whose arrival brings it nearest the mean. In trial grt-w3-5 the walk left the clock of
+# u_gen.g_template[0] 80 ps after the mean, behind a port leaf's delay buffer.
+proc ungated_core_net {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}] }
+        set driver [net_driver_inst $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc sram_feed_nearest_mean {clock_pin buffer_input core_mean} {
+    set block [ord::get_db_block]
+    lassign [$buffer_input getAvgXY] found pin_x pin_y
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver_inst $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {$driver eq [$buffer_input getInst]} continue
+        set macro 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+        }
+        if {$macro} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > 80000} continue
+        lappend candidates [list $distance [$net getName] $net]
+    }
+    set best [$buffer_input getNet]
+    set best_offset [expr {abs([get_property $clock_pin arrival_min_rise] - $core_mean)}]
+    foreach entry [lrange [lsort -integer -index 0 [lsort -index 1 $candidates]] 0 24] {
+        set net [lindex $entry 2]
+        if {$net eq [$buffer_input getNet] || ![ungated_core_net $net]} continue
+        set before [$buffer_input getNet]
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set offset [expr {abs([get_property $clock_pin arrival_min_rise] - $core_mean)}]
+        if {$offset < $best_offset} {
+            set best $net
+            set best_offset $offset
+        }
+        $buffer_input connect $before
+    }
+    $buffer_input connect $best
+    estimate_parasitics -placement
 }
 sram_clocks_early
 
