@@ -39,16 +39,6 @@ proc gate_mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-proc gate_latest {pins clock corner} {
-    set latest 0.0
-    foreach pin $pins {
-        set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-        if {![dict exists $times $clock $corner]} continue
-        set latest [expr {max($latest, [sta::time_sta_ui [dict get $times $clock $corner]])}]
-    }
-    return $latest
-}
-
 proc gate_driver {iterm} {
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} { return [$other getInst] }
@@ -68,7 +58,7 @@ proc gate_clock {gate} {
     return [lindex $clocks 0]
 }
 
-proc balance_clock_gates {tolerance latest_limit} {
+proc balance_clock_gates {tolerance} {
     set block [ord::get_db_block]
     set clock_means [dict create]
     set index 0
@@ -100,33 +90,17 @@ proc balance_clock_gates {tolerance latest_limit} {
             }
             set mean $moved
         }
-        # Early: delay buffers ahead of the gate's clock pin. The registers below a gate
-        # spread over a root buffer, a second level and the leaves, so its latest register
-        # lies 45 to 49 ps above the core mean at the slow corner once the fast mean is met
-        # (route-w3-8), and a buffer that takes it over the limit is taken out again.
+        # early: delay buffers ahead of the gate's clock pin
         for {set step 0} {$step < 6 && $core_mean - $mean > $tolerance} {incr step} {
             set name "gate_delay_$index"
             incr index
             lassign [$clock_pin getAvgXY] found x y
-            set before_net [$clock_pin getNet]
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$before_net getName] \
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$clock_pin getNet] getName] \
                 -load_pins [list "[$gate getName]/CLK"] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -buffer_name $name -net_name $name
             estimate_parasitics -placement
             set delayed [gate_mean_arrival $pins]
             if {abs($delayed - $core_mean) >= abs($mean - $core_mean)} break
-            set latest [gate_latest $pins $clock slow]
-            if {$latest > $latest_limit} {
-                set buffer [gate_driver $clock_pin]
-                set delay_net [$clock_pin getNet]
-                $clock_pin connect $before_net
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $delay_net
-                estimate_parasitics -placement
-                puts [format "gate_balance: %s delay buffer taken out, latest register %.1f ps at the slow corner" \
-                    [$gate getName] $latest]
-                break
-            }
             set mean $delayed
         }
         puts [format "gate_balance: %s, %d registers, mean %.1f -> %.1f ps, %s mean %.1f ps, fast corner" \

@@ -277,7 +277,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TCT_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] gate_balance.tcl]
-balance_clock_gates 10 405.0
+balance_clock_gates 10
 detailed_placement
 estimate_parasitics -placement
 
@@ -285,94 +285,33 @@ estimate_parasitics -placement
 # A buffer at the end of a long wire from its feed comes late at the fast corner, where
 # wire delay weighs most, and the SRAM inputs need 50 ps of hold there. Each SRAM whose
 # early arrival at the fast corner lies more than 5 ps after the core mean moves its
-# buffer's input one level up the tree, as long as that helps. Port balancing later puts
-# delay buffers ahead of some leaves, and in route-w3-10 one of them (port_leaf_delay_0)
-# stood above the clock of u_gen.g_template[0], whose inputs then took 527 hold buffers,
-# so the step runs again after the port balance.
-proc sram_clocks_early {} {
-    set block [ord::get_db_block]
-    set ::clock_tree_built 1
-    read_sdc $::env(TCT_SDC)
-    estimate_parasitics -placement
-    set core_mean [mean_clock_arrival core_clk fast]
-    foreach entry $::tct_sram_clocks {
-        set inst_name [lindex $entry 0]
-        set clock_pin [get_pins "$inst_name/clk"]
-        set buffer [net_driver_inst [[[$block findInst $inst_name] findITerm clk] getNet]]
-        set buffer_input [$buffer findITerm A]
-        for {set step 0} {$step < 3} {incr step} {
-            set arrival [get_property $clock_pin arrival_min_rise]
-            if {$arrival - $core_mean <= 5.0} break
-            set driver [net_driver_inst [$buffer_input getNet]]
-            if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
-            set before [$buffer_input getNet]
-            $buffer_input connect [[$driver findITerm A] getNet]
-            estimate_parasitics -placement
-            if {[get_property $clock_pin arrival_min_rise] >= $arrival} {
-                $buffer_input connect $before
-                estimate_parasitics -placement
-                break
-            }
-        }
-        if {[get_property $clock_pin arrival_min_rise] - $core_mean > 5.0} {
-            sram_feed_nearest_mean $clock_pin $buffer_input $core_mean
-        }
-        puts [format "post_cts: %s clk early at %.1f ps, core mean %.1f ps, fast corner" $inst_name \
-            [get_property $clock_pin arrival_min_rise] $core_mean]
-    }
-}
-
-# An SRAM still late after the walk up takes its feed from the core_clk tree net nearby
-# whose arrival brings it nearest the mean. In trial grt-w3-5 the walk left the clock of
-# u_gen.g_template[0] 80 ps after the mean, behind a port leaf's delay buffer.
-proc ungated_core_net {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}] }
-        set driver [net_driver_inst $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
-
-proc sram_feed_nearest_mean {clock_pin buffer_input core_mean} {
-    set block [ord::get_db_block]
-    lassign [$buffer_input getAvgXY] found pin_x pin_y
-    set candidates {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [net_driver_inst $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        if {$driver eq [$buffer_input getInst]} continue
-        set macro 0
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
-        }
-        if {$macro} continue
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance > 80000} continue
-        lappend candidates [list $distance [$net getName] $net]
-    }
-    set best [$buffer_input getNet]
-    set best_offset [expr {abs([get_property $clock_pin arrival_min_rise] - $core_mean)}]
-    foreach entry [lrange [lsort -integer -index 0 [lsort -index 1 $candidates]] 0 24] {
-        set net [lindex $entry 2]
-        if {$net eq [$buffer_input getNet] || ![ungated_core_net $net]} continue
+# buffer's input one level up the tree, as long as that helps.
+set ::clock_tree_built 1
+read_sdc $::env(TCT_SDC)
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk fast]
+foreach entry $::tct_sram_clocks {
+    set inst_name [lindex $entry 0]
+    set clock_pin [get_pins "$inst_name/clk"]
+    set buffer [net_driver_inst [[[$block findInst $inst_name] findITerm clk] getNet]]
+    set buffer_input [$buffer findITerm A]
+    for {set step 0} {$step < 3} {incr step} {
+        set arrival [get_property $clock_pin arrival_min_rise]
+        if {$arrival - $core_mean <= 5.0} break
+        set driver [net_driver_inst [$buffer_input getNet]]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
         set before [$buffer_input getNet]
-        $buffer_input connect $net
+        $buffer_input connect [[$driver findITerm A] getNet]
         estimate_parasitics -placement
-        set offset [expr {abs([get_property $clock_pin arrival_min_rise] - $core_mean)}]
-        if {$offset < $best_offset} {
-            set best $net
-            set best_offset $offset
+        if {[get_property $clock_pin arrival_min_rise] >= $arrival} {
+            $buffer_input connect $before
+            estimate_parasitics -placement
+            break
         }
-        $buffer_input connect $before
     }
-    $buffer_input connect $best
-    estimate_parasitics -placement
+    puts [format "post_cts: %s clk early at %.1f ps, core mean %.1f ps, fast corner" $inst_name \
+        [get_property $clock_pin arrival_min_rise] $core_mean]
 }
-sram_clocks_early
 
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -409,19 +348,6 @@ port_balance::balance 25.0
 port_balance::adjust_leaves 25.0
 port_balance::balance 25.0
 detailed_placement
-
-# Far branch loads and late leaves (tree_trim.tcl)
-# The placement estimate here read the registers 18 ps later on average than the routed
-# wires of route-w3-10 did, and none that it put below 410 ps ended above 397 ps there, so
-# the latest register is held to 405 ps here and in the gates' balance.
-source [file join [file dirname [info script]] tree_trim.tcl]
-estimate_parasitics -placement
-tree_trim::lift_late_leaves core_clk slow 405.0
-detailed_placement
-estimate_parasitics -placement
-port_balance::balance 25.0
-detailed_placement
-sram_clocks_early
 
 # Scan chains reordered inside each chain by clock leaf, latest first (scan_order.tcl).
 # On the tree of route-w4-1 this took the fast-corner hold misses before repair from
