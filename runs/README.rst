@@ -10,7 +10,10 @@ propagated clocks from the clock tree on. Routed runs give sign-off's own figure
 parasitics. Hold is at the fast corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
 that the run did not produce. ``runs/signoff.csv`` holds the figures of the last
 recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` and ``signoff run signoff/tct_eco.toml --record`` (route-w3-10 and eco-layout-9, release run 1.0).
-Hold buffers are the cells named ``hold*`` in the final database. Until route-w3-4 the
+Rows are in the order in which the runs were made. Global-route figures are estimates on
+global-route parasitics, and "own session" figures come from ``scripts/tree_report.tcl`` with the
+final SPEF, one corner a session, where no sign-off ran. Hold buffers are the cells named
+``hold*`` in the final database, counted by ``scripts/hold_count.tcl`` from grt-w3-4 on. Until route-w3-4 the
 column took the sum of the resizer's ``RSZ-0032`` lines instead, which leave out part of
 the cells once the HB delay cells are in use: route-w3-1 and route-w3-4 were first given
 as 1,878 and 1,782 and hold 3,553 and 4,668.
@@ -508,3 +511,63 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,226
      - `eco-layout-9 <eco-layout-9.rst>`_
+   * - eco-repeat-1
+     - ECO edit of route-w3-10 run again from three work folders; differs by folder, repeats in name order
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `eco-repeat-1 <eco-repeat-1.rst>`_
+   * - eco-layout-10
+     - ECO of route-w3-10 at 07139c1 (name order, twin clock feeds), GDS; no sign-off run
+     - +10.3 (own session)
+     - 0.0
+     - 5,357
+     - +0.2 (own session)
+     - \-
+     - 0
+     - \-
+     - `eco-layout-10 <eco-layout-10.rst>`_
+   * - grt-w3-4
+     - trial from route-w3-10's placement to global route: gate delay limit, branch split, late leaves lifted; failed
+     - -49.5 (global route)
+     - \-
+     - 6,876
+     - -10.1 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-4 <grt-w3-4.rst>`_
+   * - eco-layout-11
+     - eco-layout-10 again from a fresh clone at another path; equal netlist, DEF and layout
+     - +10.3 (own session)
+     - 0.0
+     - 5,357
+     - +0.2 (own session)
+     - \-
+     - 0
+     - \-
+     - `eco-layout-11 <eco-layout-11.rst>`_
+   * - grt-w3-5
+     - trial as grt-w3-4 without the split, SRAM clock step again, SRAM hold margin in the repair; failed
+     - -17.4 (global route)
+     - \-
+     - 5,777
+     - -1.8 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-5 <grt-w3-5.rst>`_
+   * - grt-w3-6
+     - trial as grt-w3-5 with late SRAM clocks fed from the net nearest the mean; no change
+     - -17.4 (global route)
+     - \-
+     - 5,777
+     - -1.8 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-6 <grt-w3-6.rst>`_
