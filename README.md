@@ -33,6 +33,46 @@ causes. They are the core_clk insertion delay at the slow corner (400 ps) in bot
 the core_clk skew at the slow corner (100 ps) in the ECO. Fast-corner hold in the ECO is met
 with 0.02 ps of margin (see Open).
 
+Release 1.0 is still the current release. The work toward 1.1 below has not yet reached a
+routed frozen layout.
+
+## Toward release 1.1
+
+- **The ECO's layout repeats.** Run from another work folder, the ECO's edit gave another
+  database, because its scan-path sweep took nets in the order of their Tcl handles, which carry
+  memory addresses (runs/eco-repeat-1.rst). With every set of nets in name order (07139c1), two
+  ECO layouts from one commit, one from this checkout and one from a fresh clone at another path,
+  gave byte-equal netlists and DEF, equal SPEF but for its date, and equal layouts
+  (runs/eco-layout-10.rst, runs/eco-layout-11.rst). Neither went through `signoff run`.
+- **SRAM input hold margin.** The plan now asks 13 ps of fast-corner hold at every SRAM input on
+  top of the 8 ps uncertainty, derived from the flop views' hold rise from TT to FF and the 10%
+  SRAM derate that misses the library hold constraint (`doc/plan.rst`, SRAM input hold).
+  `check_targets` measures it and rejects a bad layout. Both levels miss it: +0.11 ps in
+  route-w3-10 and +0.15 ps in eco-layout-10 (estimates, typical-only SRAM views). The flow's
+  post-route session had read -4.5 ps on that path because it read the SPEF for the slow corner
+  only, and it now reads it for each corner. The repair after global routing now gives the SRAM
+  clock pins 21 ps of hold uncertainty, which no routed run has tried yet (grt-w3-7 at global
+  route below).
+- **Hold buffers by class.** `scripts/hold_count.tcl` counts them on a final database by the
+  endpoints they delay, in the own checks of both levels. route-w3-10 holds 5,347: 799 on shift
+  links, 3,173 on SRAM inputs, 1,375 on functional short paths (eco-layout-10: 805, 3,173,
+  1,379). The plan's Hold buffers section gives the causes and about 4,750 for a better tree.
+- **Clock tree trials**, each judged at global route on route-w3-10's placement: grt-w3-4 (a
+  gate delay limit at the slow corner, near loads of the long branch moved to a twin, late
+  leaves lifted), grt-w3-5 (without the split, the SRAM clock step again after the port
+  balance) and grt-w3-6 (late SRAM clocks fed from the net nearest the mean). The bulk of the
+  tree got earlier (75 registers above 420 ps in the global-route estimate against 382), but the
+  west transmit port registers, on 200 um of wire from the branch buffer, became the latest
+  (490 to 501 ps against 455 ps), and the hold buffers rose (5,777 to 6,876). The tree stage is
+  back at release 1.0's, and the trials' scripts stay in the history (c40674e). The next step is
+  a feed of their own for the west port leaves from high in the tree.
+- A twin feed for the ECO's new leaf buffers (eco-layout-10) moved the ECO's latest register only
+  from 417.7 to 417.5 ps, because the latest one sits below the `u_rx.frame_clk` gate, where a
+  twin would load the gate.
+
+So the three clock rows stay in `signoff/pending`, with two new rows for the SRAM input margin,
+and release 1.1 is not named.
+
 ## Targets and results
 
 The tables give release run 1.0's figures. Both modes were timed at the slow, typical and fast
@@ -121,9 +161,11 @@ Open:
   route-w3-10 alike.
 - Hold at the fast corner is met with 0.02 ps of margin in the ECO's layout (eco-layout-9) and
   0.1 ps in the frozen block, on a frozen `u_stats` register into an SRAM write-data input. The
-  flow's own fast-corner estimate read -4.5 ps there, so its repair stopped short. A chip that
-  times the block beside its neighbours, or with SRAM views other than the typical-only ones, may
-  read a miss there; sign-off passes it, so no pending row stands for it.
+  plan's SRAM input margin of 13 ps is missed on both levels (pending rows). The flow's own
+  post-route estimate read -4.5 ps there because it timed the fast corner without the extracted
+  wires (now fixed), and the repair after global routing, which set the margin, lost 15 ps to
+  the routed wires. ORFS's final report reads its SPEF the same way, so its fast-corner hold
+  figure (-4.6 ps in eco-layout-10) understates hold too.
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,464 markers
   (44,216 in the ECO's layout) in rules that stock blocks also break were not judged.
 - The ECO's layout misses the plan's core_clk skew (104.8 ps against 100 ps) and insertion delay
@@ -134,7 +176,8 @@ Open:
   root buffer then drives 12 loads and 26.2 fF instead of 8 and 16.9 fF. A what-if on
   eco-layout-8's routed database (`scripts/latency_whatif.tcl`) that sized that root buffer from
   BUFx12 to BUFx24 made the latest register later (419.5 ps), since the gate's ICGx1 then drives
-  the larger input; feeding the ECO's leaf buffers from elsewhere in the tree is not tried.
+  the larger input. Feeding the ECO's leaf buffers from a twin of their feed's driver
+  (eco-layout-10) left 417.5 ps, since below the gate the twin is not used.
 - Sign-off's `rtl` check rests on 20,000 random cycles for 141 of 35,197 compare points
   (`u_expect.insert_entry[56]` and on, CRC-32 trees), as its note says; `equiv` proves the final
   netlist against synthesis in full.
@@ -159,7 +202,9 @@ without the timing- and routability-driven passes of the placer.
 `signoff run signoff/tct.toml --record`, and then the project's own checks, each with a bad input that must
 fail it: `make views` (GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC
 and the pin order file under `build/views/`), `make check-targets` (utilization, SLVT share, no
-block metal on the reserved M7 tracks, skew and insertion delay of both trees against the plan's targets, pin sides and order),
+block metal on the reserved M7 tracks, skew and insertion delay of both trees against the plan's targets, the SRAM input hold margin
+at the fast corner, pin sides and order),
+`make hold-count` (hold buffers by class, shown to reject a hold buffer that reaches no endpoint),
 `make scan-shift` (a shift simulation through all 16 chains of the final netlist), `make scan-order-bad`
 (the scan reorder's own function check, shown to stop on a moved input) and
 `make reset-xcheck` (no control output unknown after reset, and a frame looked up right after a
@@ -177,7 +222,7 @@ frozen files alone. Its RTL, model and bench changes are the patch `eco/tct_eco.
 failing on any reject, and `make eco-function` runs the function checks on that copy through
 `signoff/tct_eco.toml`. `make eco-reset-xcheck` runs the reset check on the copy's RTL, and
 `make signoff` runs it with its bad input after the ECO's layout and sign-off, together with
-`make eco-check-targets` and `make eco-scan-shift`, the same target check and shift simulation on
+`make eco-check-targets`, `make eco-scan-shift` and `make eco-hold-count`, the same target check, shift simulation and hold buffer count on
 the ECO's final layout (their bad inputs are the frozen block's).
 
 The ECO is laid into the frozen routed database, not run through the flow again
@@ -199,6 +244,7 @@ removed to 2% of the frozen design and is shown to reject a larger change in CI.
 | `signoff/` | the sign-off configurations of the block and the ECO, the locked limits, the bump feed points and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table, integration notes and the ECO layout method (`eco_layout.rst`) |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | the own checks, the hand-off view script, the layout picture script, a latency what-if on a routed database (`latency_whatif.tcl`, analysis only, no check), the digest terms of the DF and Identification ECO and the design description of its patched copy |
+| `scripts/` | the own checks, the hand-off view script, the layout picture script, a latency what-if on a routed database (`latency_whatif.tcl`) and a register latency report of
+any database after the tree (`tree_report.tcl`), both analysis only and no check, the digest terms of the DF and Identification ECO and the design description of its patched copy |
 | `eco/` | the ECO's patch against the frozen RTL, model and bench |
 | `tests/cases/` | the bad inputs that the own checks must reject |
