@@ -571,3 +571,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `grt-w3-6 <grt-w3-6.rst>`_
+   * - grt-w3-7
+     - trial from route-w3-10's tree to global route with 21 ps of SRAM hold uncertainty in the repair; failed
+     - -22.0 (global route)
+     - \-
+     - 5,648
+     - -16.9 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-7 <grt-w3-7.rst>`_

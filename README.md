@@ -50,9 +50,10 @@ routed frozen layout.
   `check_targets` measures it and rejects a bad layout. Both levels miss it: +0.11 ps in
   route-w3-10 and +0.15 ps in eco-layout-10 (estimates, typical-only SRAM views). The flow's
   post-route session had read -4.5 ps on that path because it read the SPEF for the slow corner
-  only, and it now reads it for each corner. The repair after global routing now gives the SRAM
-  clock pins 21 ps of hold uncertainty, which no routed run has tried yet (grt-w3-7 at global
-  route below).
+  only, and it now reads it for each corner. Giving the SRAM clock pins 21 ps of hold
+  uncertainty in the repair after global routing (trial grt-w3-7) left `u_gen.g_template[0]`
+  at -16.9 ps there, since that SRAM's clock comes 50 to 80 ps late behind a port leaf's delay
+  buffer, so the margin needs that clock at the mean first.
 - **Hold buffers by class.** `scripts/hold_count.tcl` counts them on a final database by the
   endpoints they delay, in the own checks of both levels. route-w3-10 holds 5,347: 799 on shift
   links, 3,173 on SRAM inputs, 1,375 on functional short paths (eco-layout-10: 805, 3,173,
