@@ -34,7 +34,9 @@ the core_clk skew at the slow corner (100 ps) in the ECO. Fast-corner hold in th
 with 0.02 ps of margin (see Open).
 
 Release 1.0 is still the current release. The work toward 1.1 below has not yet reached a
-routed frozen layout.
+routed frozen layout. The frozen flow on main differs from release 1.0's only in the threshold
+swap session, which now reads the extracted parasitics for each corner, so its hold floor sees
+the fast corner's wires; no routed run has used it yet.
 
 ## Toward release 1.1
 
