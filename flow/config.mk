@@ -63,7 +63,10 @@ export POST_DETAIL_PLACE_TCL = $(TCT_ROOT)/flow/scripts/place_repair.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(TCT_ROOT)/flow/scripts/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree is built of SLVT buffers: with LVT ones the latest register of route-w3-10 sat at
+# 408.8 ps against the plan's 400 ps, and the SLVT tree of trial grt-w3-8 took 54 ps off it
+# at global route, for some 20 uW more leakage at the typical corner (plan, Clock tree sizes)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # The builder balances each clock gate's input as if it were a register: in cts-w3-4 the
 # gates' outputs came at 117 to 190 ps at the fast corner, the registers behind the latest
 # at 310 ps against about 200 for the ungated ones, and 4,991 hold misses followed.
@@ -71,7 +74,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # cts-w3-5 (mean 244 ps, 6,501 hold misses), so post_cts.tcl balances each gate by its
 # registers' mean arrival. Leaf clusters of at most 10 registers within 20 um are sized
 # in the plan (Clock tree sizes); left to itself the builder took 10 within 50 um.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCT_ROOT)/flow/scripts/post_cts.tcl
 

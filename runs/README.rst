@@ -581,3 +581,33 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `grt-w3-7 <grt-w3-7.rst>`_
+   * - grt-w3-8
+     - trial from route-w3-10's placement to global route with the tree's buffers and clock gates in SLVT; detailed route stopped unfinished
+     - +3.4 (global route)
+     - \-
+     - 4,998
+     - +2.5 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-8 <grt-w3-8.rst>`_
+   * - grt-w3-9
+     - trial as grt-w3-8 with SRAM clocks fed again after the port balance and SRAM hold margin in the repair; failed on the tree
+     - -17.9 (global route)
+     - \-
+     - 5,247
+     - +7.8 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-9 <grt-w3-9.rst>`_
+   * - grt-w3-10
+     - trial as grt-w3-9 with one SRAM a net, long feeds buffered after the port balance and early registers on leaves of their own
+     - -16.4 (global route)
+     - \-
+     - 5,081
+     - +8.0 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-10 <grt-w3-10.rst>`_

@@ -522,7 +522,7 @@ utl::info FLW 975 "ECO: $returns distant chain successors of new flops behind a 
 # In eco-layout-4 the new flops joined the nearest leaves as extra loads, and 25 of them
 # read 68.1 ps of clock slew at the typical corner against 60 ps allowed. The new flops of
 # a leaf are grouped as the tree's leaf clusters are (at most 10 within 20 um), and each
-# group gets a BUFx12 at its centre fed from the level above the leaf buffer, so that it
+# group gets a BUFx12 of the leaf's own threshold at its centre fed from the level above the leaf buffer, so that it
 # sees about the leaf's latency.
 #
 # Hung on the net above the leaf buffers, the new leaf buffers loaded the root buffer of
@@ -541,6 +541,9 @@ set feed_twins {}
 set leaf_groups 0
 dict for {leaf flops} $by_leaf {
     set driver [[net_driver $leaf] getInst]
+    # a new leaf buffer takes the master of the leaf buffer it joins (the tree's threshold)
+    set leaf_cell BUFx12_ASAP7_75t_SL
+    if {[string match BUFx12_* [[$driver getMaster] getName]]} { set leaf_cell [[$driver getMaster] getName] }
     set feed $leaf
     if {[string match BUF* [[$driver getMaster] getName]]} { set feed [[$driver findITerm A] getNet] }
     set feed_driver [net_driver $feed]
@@ -594,7 +597,7 @@ dict for {leaf flops} $by_leaf {
         }
         set count [llength $members]
         set name eco_clock_$leaf_groups
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$leaf getName] -load_pins $pins \
+        insert_buffer -buffer_cell $leaf_cell -net [$leaf getName] -load_pins $pins \
             -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
             -buffer_name $name -net_name $name
         set buffer [[net_driver [[[lindex $members 0] findITerm CLK] getNet]] getInst]

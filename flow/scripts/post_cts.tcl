@@ -2,6 +2,23 @@
 
 set block [ord::get_db_block]
 
+# Clock cells in SLVT
+# The tree builder's buffers come in SLVT (CTS_BUF_LIST), and so do the clock gates and the
+# flow's own tree buffers below, since the register latency is about eight buffer stages
+# and a gate (plan, Clock tree sizes; trial grt-w3-8). The delay buffers that balance
+# gates, ports and ctl_clk stay LVT, as they are there for their delay.
+set icg_slvt [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set icg_swaps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $icg_slvt
+        incr icg_swaps
+    }
+}
+puts "post_cts: $icg_swaps clock gates to SLVT"
+# the swaps bypass the estimator, which starts afresh
+estimate_parasitics -placement
+
 proc clock_leaf_nets {root} {
     # Nets below a clock root through buffers and inverters, not through clock gates
     set leaves {}
@@ -133,7 +150,7 @@ foreach group $far_groups {
     set count [llength $members]
     set center_x [expr {$sum_x / $count}]
     set center_y [expr {$sum_y / $count}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
         -location [list [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}]] \
         -buffer_name clock_far_$index -net_name clock_far_$index
     incr index
@@ -161,7 +178,7 @@ puts "post_cts: $leaf_moves leaf buffers moved to their registers, [llength $far
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net that drives
 # the nearest leaf buffer. It then sees about the leaf's latency, and the long wire to a
 # macro pin, 117 fF with four macros on one leaf, stays off the leaf.
-set sram_buffer BUFx12_ASAP7_75t_L
+set sram_buffer BUFx12_ASAP7_75t_SL
 set sram_feeds {}
 foreach entry $::tct_sram_clocks {
     lassign $entry inst_name net_name
@@ -216,57 +233,61 @@ detailed_placement
 # weighs most, which put their registers 53 ps from the port mean (47 ps allowed). Buffer
 # inputs more than 60 um from their driver are grouped within 40 um of each other, and
 # each group gets a BUFx12 halfway along its feed, so that no wire segment is long.
-set feed_groups {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[$net getSigType] ne "CLOCK"} continue
-    lassign [$output getAvgXY] found driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$distance > 60000} { lappend far [list $iterm $x $y $distance] }
-    }
-    # farthest first, each seed taking the far inputs within 40 um of it
-    set far [lsort -real -decreasing -index 3 $far]
-    while {[llength $far]} {
-        lassign [lindex $far 0] seed seed_x seed_y
-        set members {}
-        set rest {}
-        foreach entry $far {
-            lassign $entry iterm x y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= 40000} { lappend members $entry } else { lappend rest $entry }
+proc repeat_long_feeds {prefix} {
+    set block [ord::get_db_block]
+    set feed_groups {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[$net getSigType] ne "CLOCK"} continue
+        lassign [$output getAvgXY] found driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > 60000} { lappend far [list $iterm $x $y $distance] }
         }
-        lappend feed_groups [list $net $driver_x $driver_y $members]
-        set far $rest
+        # farthest first, each seed taking the far inputs within 40 um of it
+        set far [lsort -real -decreasing -index 3 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed seed_x seed_y
+            set members {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry iterm x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= 40000} { lappend members $entry } else { lappend rest $entry }
+            }
+            lappend feed_groups [list $net $driver_x $driver_y $members]
+            set far $rest
+        }
+    }
+    set index 0
+    foreach group $feed_groups {
+        lassign $group net driver_x driver_y members
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach entry $members {
+            lassign $entry iterm x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins "[[$iterm getInst] getName]/A"
+        }
+        set count [llength $members]
+        set x [expr {($driver_x + $sum_x / $count) / 2000.0}]
+        set y [expr {($driver_y + $sum_y / $count) / 2000.0}]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
+            -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+        puts [format "post_cts: %d leaf feeds of %s buffered at (%.1f, %.1f)" $count [$net getName] $x $y]
+        incr index
     }
 }
-set index 0
-foreach group $feed_groups {
-    lassign $group net driver_x driver_y members
-    set sum_x 0.0
-    set sum_y 0.0
-    set pins {}
-    foreach entry $members {
-        lassign $entry iterm x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend pins "[[$iterm getInst] getName]/A"
-    }
-    set count [llength $members]
-    set x [expr {($driver_x + $sum_x / $count) / 2000.0}]
-    set y [expr {($driver_y + $sum_y / $count) / 2000.0}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins $pins \
-        -location [list $x $y] -buffer_name clock_feed_$index -net_name clock_feed_$index
-    puts [format "post_cts: %d leaf feeds of %s buffered at (%.1f, %.1f)" $count [$net getName] $x $y]
-    incr index
-}
+repeat_long_feeds clock_feed
 detailed_placement
 estimate_parasitics -placement
 
@@ -348,6 +369,154 @@ port_balance::balance 25.0
 port_balance::adjust_leaves 25.0
 port_balance::balance 25.0
 detailed_placement
+
+# Long feeds again, once the port balance is in
+# The port balance lifts late leaves up the tree, and a lifted leaf keeps its long wire: in
+# route-w3-10 the west transmit port leaves hung on 140 to 190 um of wire straight from
+# clkbuf_3_4_0_core_clk_regs, which loaded that branch buffer with 12 loads (the way-2
+# valid registers below it came late) and gave the port leaves a slow edge. The same
+# repeaters as above go on these feeds, and the port registers are balanced once more.
+repeat_long_feeds clock_refeed
+detailed_placement
+estimate_parasitics -placement
+port_balance::balance 25.0
+detailed_placement
+
+# SRAM clocks again, once the port balance is in
+# The port balance can put a delay buffer or a lifted leaf above an SRAM's clock feed: in
+# route-w3-10 u_gen.g_template[0]'s clock came behind a port leaf's delay buffer and a
+# feed repeater, 50 to 80 ps after the core mean at the fast corner, and its inputs took
+# 527 hold buffers. Each SRAM whose early arrival at the fast corner lies more than 5 ps
+# after the core mean tries every net up its own feed and the feed nets of the other
+# SRAMs within 80 um, and keeps the one whose arrival comes nearest 5 ps before the mean.
+# A net that takes an SRAM here takes no other, and no choice may make the latest
+# register at the slow corner later: in trial grt-w3-9, five SRAM feeds chosen one by one
+# all went to one level-2 net, and the registers below it came 30 ps later.
+proc latest_register_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+    return $latest
+}
+set register_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    lappend register_pins [get_pins "[$inst getName]/CLK"]
+}
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk fast]
+set sram_buffers {}
+foreach entry $::tct_sram_clocks {
+    set inst_name [lindex $entry 0]
+    lappend sram_buffers [list $inst_name [net_driver_inst [[[$block findInst $inst_name] findITerm clk] getNet]]]
+}
+set taken {}
+foreach entry $sram_buffers {
+    lassign $entry inst_name buffer
+    set clock_pin [get_pins "$inst_name/clk"]
+    set arrival [get_property $clock_pin arrival_min_rise]
+    if {$arrival - $core_mean <= 5.0} continue
+    set latest [latest_register_arrival $register_pins]
+    set buffer_input [$buffer findITerm A]
+    set start [$buffer_input getNet]
+    lassign [$buffer_input getAvgXY] found x y
+    set candidates {}
+    set net $start
+    for {set level 0} {$level < 8} {incr level} {
+        set driver [net_driver_inst $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+        lappend candidates $net
+    }
+    foreach other $sram_buffers {
+        set other_buffer [lindex $other 1]
+        if {$other_buffer eq $buffer} continue
+        set other_input [$other_buffer findITerm A]
+        lassign [$other_input getAvgXY] found other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) > 80000} continue
+        lappend candidates [$other_input getNet]
+    }
+    set best $start
+    set best_arrival $arrival
+    foreach net $candidates {
+        if {$net eq $start || [lsearch -exact $taken [$net getName]] >= 0} continue
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set moved [get_property $clock_pin arrival_min_rise]
+        if {abs($moved - $core_mean + 5.0) < abs($best_arrival - $core_mean + 5.0)
+            && [latest_register_arrival $register_pins] <= $latest + 1.0} {
+            set best $net
+            set best_arrival $moved
+        }
+    }
+    $buffer_input connect $best
+    estimate_parasitics -placement
+    if {$best ne $start} { lappend taken [$best getName] }
+    puts [format "post_cts: %s clk early at %.1f -> %.1f ps from %s, core mean %.1f ps, fast corner" $inst_name \
+        $arrival [get_property $clock_pin arrival_min_rise] [$best getName] $core_mean]
+}
+detailed_placement
+
+# Early registers inside the tree
+# The builder hangs some registers straight on a net that also feeds buffers, a level or
+# two above the leaves. In route-w3-10's placement u_stats.g_entry[1].entry_increment[4]
+# and u_rx.verdict_mac_error came so, the earliest registers at the fast corner (30 ps
+# before the core mean at global route with the SLVT tree), and the u_stats entry
+# registers there launch into the SRAM write data with the least hold. The registers of
+# such a net whose mean early arrival at the fast corner lies more than 15 ps before
+# their clock's mean get a leaf buffer of their own at their centroid.
+estimate_parasitics -placement
+set early_index 0
+set means {}
+foreach clock {core_clk ctl_clk} { dict set means $clock [mean_clock_arrival $clock fast] }
+set early_groups {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master]} { incr buffers; continue }
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+            lappend pins "[[$iterm getInst] getName]/CLK"
+        }
+    }
+    if {!$buffers || ![llength $pins]} continue
+    set clocks [get_property [get_pins [lindex $pins 0]] clocks]
+    if {[llength $clocks] != 1} continue
+    set clock [get_property [lindex $clocks 0] full_name]
+    if {![dict exists $means $clock]} continue
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_min_rise]}] }
+    set mean [expr {$sum / [llength $pins]}]
+    if {[dict get $means $clock] - $mean <= 15.0} continue
+    lappend early_groups [list $net $pins $mean [dict get $means $clock]]
+}
+foreach group $early_groups {
+    lassign $group net pins mean clock_mean
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
+        -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+        -buffer_name clock_early_$early_index -net_name clock_early_$early_index
+    puts [format "post_cts: %d registers on %s at %.1f ps against a mean of %.1f ps, fast corner, get leaf clock_early_%d" \
+        $count [$net getName] $mean $clock_mean $early_index]
+    incr early_index
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Scan chains reordered inside each chain by clock leaf, latest first (scan_order.tcl).
 # On the tree of route-w4-1 this took the fast-corner hold misses before repair from

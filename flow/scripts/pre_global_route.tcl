@@ -17,3 +17,16 @@ set ::env(SETUP_SLACK_MARGIN) 15
 # more than 64 loads are split into trees, and slew repair keeps 20% of the limit free.
 set_max_fanout 64 [current_design]
 set ::env(SLEW_MARGIN) 20
+
+# The plan keeps 13 ps of hold at every SRAM input on the routed wires. In route-w3-10 the
+# repair here took the worst of them to the 15 ps margin and the routed wires left +0.1 ps,
+# so the SRAM clock pins get 13 ps more hold uncertainty than the constraints' 8 ps for
+# this repair and the stages after it. Sign-off reads its own constraints. On release
+# 1.0's tree this stopped on an SRAM clocked 50 to 80 ps late (grt-w3-7); with the SRAM
+# clocks brought to the mean after the port balance it took the worst SRAM input from
+# +2.5 to +8.0 ps at global route (grt-w3-8, grt-w3-10).
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend sram_clock_pins [get_pins "[$inst getName]/clk"] }
+}
+set_clock_uncertainty -hold 21 $sram_clock_pins
