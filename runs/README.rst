@@ -611,3 +611,23 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `grt-w3-10 <grt-w3-10.rst>`_
+   * - grt-w3-11
+     - trial as grt-w3-10 with SRAM clocks held against the registers that write them; setup not judged (SRAM setup uncertainty lost in the repair)
+     - -42.8 (global route)
+     - \-
+     - 5,207
+     - +11.1 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-11 <grt-w3-11.rst>`_
+   * - route-w3-11
+     - grt-w3-10 routed (SLVT tree, trial); check_targets passes every target; SIGNOFF FAIL on setup, port skew and clock slew
+     - -4.9
+     - -0.007
+     - 5,081
+     - +1.3
+     - 0
+     - 0 beyond the stock classes
+     - \-
+     - `route-w3-11 <route-w3-11.rst>`_
