@@ -604,7 +604,8 @@ and clocks them well ahead of their flops, so the flow takes their clock
 pins off the net before the tree is built. Afterwards each SRAM gets a
 ``BUFx12`` beside its clock pin, fed from the net that drives the nearest
 register leaf buffer, which gives it about the latency of that leaf. The
-tree is built of ``BUFx12`` with clock wires estimated on M5. The small
+tree is built of SLVT ``BUFx12`` with clock wires estimated on M5, and the
+clock gates are the SLVT ``ICGx1`` (see Clock tree sizes). The small
 ``ctl_clk`` tree comes out shallower, so buffers are added at its root until
 its mean register latency lies within 10 ps of the ``core_clk`` mean at the
 slow corner, well inside the 30 ps that the crossings allow. The constraints
@@ -639,7 +640,7 @@ route-w3-6's database one swap took setup from -6.4 to +6.0 ps and left
 hold as it was. In route-w3-7, 19 swaps took setup from -23.3 ps (flow) to +11.9 ps at
 sign-off. The swaps are bounded at 400 cells, well inside the 25% of
 SLVT that the Vt mix allows. Clock
-gates (``ICGx1_ASAP7_75t_L`` behind ``tct_clock_gate``) serve register banks of
+gates (``ICGx1`` behind ``tct_clock_gate``, swapped to SLVT once the tree is built) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.
 
@@ -689,6 +690,47 @@ which adds up to 195 um of wire. Buffering that feed again after the lift
 takes back what the lift gained (cts-w3-10), so in route-w3-5 these
 registers still lie 48 to 52 ps from the mean. They need a feed of their own
 from the root, faster than the tree's path to the corner.
+
+The latency itself is about eight buffer stages and a gate, 30 to 45 ps each
+at the slow corner. With LVT buffers the latest register of route-w3-10 sat
+at 408.8 ps against the 400 ps target below, and the trials that moved
+leaves on an LVT tree (grt-w3-3 to grt-w3-6) only traded late registers on
+one branch for late ones on another. The tree is therefore built of SLVT
+``BUFx12``, and the flow swaps the clock gates to SLVT once the tree is
+built; the delay buffers that balance gates, ports and ``ctl_clk`` stay LVT,
+since they are there for their delay. The ASAP7 Liberty gives the SLVT
+``BUFx12`` about 14% less delay at the slow corner over the loads of the
+tree. Its leakage at the typical corner is 71.9 nW against 7.2 nW, some
+20 uW more for about 300 tree buffers, against 7.8 mW for the cells of
+route-w3-10. In trial grt-w3-8 this alone took the latest register at
+global route from 455.0 to 401.0 ps.
+
+Three steps then take out what the SLVT tree of grt-w3-8 still showed:
+
+- Once the port balance is in, the repeater step runs again, and the
+  registers are balanced once more. A lifted leaf then hangs on a repeater
+  of its own halfway along its feed, and the branch buffer above it drives
+  short wires only. In grt-w3-8 the branch buffer ``clkbuf_3_4_0`` had 12
+  loads up to 190 um away, and the 74 transmit port registers below its
+  lifted leaves came 30 ps after the rest at the fast corner.
+- SRAM clocks are fed again after the port balance, since the balance puts
+  delay buffers and lifted leaves above some SRAM feeds (``g_template[0]``
+  came 54 ps after the mean at the fast corner in grt-w3-8). Each late SRAM
+  tries the nets up its own feed and the feeds of the other SRAMs within
+  80 um, a net takes at most one SRAM, and no choice may make the latest
+  register later: chosen one at a time without these two guards, five SRAM
+  feeds went to one level-2 net and its registers came 30 ps later
+  (grt-w3-9).
+- Registers that hang on a net that also feeds buffers, with a mean early
+  arrival more than 15 ps before their clock's mean at the fast corner, get
+  a leaf buffer of their own. They were the earliest registers of the tree.
+
+The rules read the placement estimate, as the earlier tree steps do. They
+choose where a net is connected and add buffers, and none of them chooses a
+cell size on a few ps of difference, which is where grt-w3-3's rule misfired
+once routed. In grt-w3-10 they gave a latest register of 395.5 ps and a skew
+of 75.9 ps (slow) and 64.2 ps (fast) at global route, against 455.0, 109.1
+and 83.7 ps for route-w3-10's tree on the same placement.
 
 .. list-table::
    :header-rows: 1

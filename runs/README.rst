@@ -627,7 +627,7 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - -0.007
      - 5,081
      - +1.3
+     - 0 (global route)
      - 0
-     - 0 beyond the stock classes
-     - \-
+     - 10,102
      - `route-w3-11 <route-w3-11.rst>`_
