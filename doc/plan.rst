@@ -842,6 +842,22 @@ same parasitics give +0.1 ps, as sign-off does, and the session now reads
 them so. It repairs setup only, so the margin has to come from the hold
 repair before it, which works on global-route wires.
 
+That repair therefore gives the SRAM clock pins 21 ps of hold uncertainty,
+the constraints' 8 ps and the 13 ps margin, and keeps its own 15 ps hold
+margin on top for the routed wires. On release 1.0's tree it stopped on
+``u_gen.g_template[0]``, whose clock came 50 to 80 ps after the mean
+(grt-w3-7), so the tree stage now feeds late SRAM clocks again once the
+port balance is in (Clock tree sizes). With that, route-w3-11 read +13.49 ps
+at the worst SRAM input. An uncertainty set on a pin replaces the clock's
+at that pin for setup too, though, and that run's repair and threshold
+swap timed the SRAM inputs without the 28 ps of setup uncertainty: sign-off
+found -4.9 ps of setup at a ``u_stats`` write-data input where the flow had
+read +12.4 ps. The repair now sets the 28 ps of setup uncertainty on the
+same pins again. The ``u_stats`` SRAMs have the narrowest windows: their
+write data comes from the gated ``u_stats.g_entry`` registers, which sit
+about 15 ps before the core mean at the fast corner, through a long OR
+chain for setup and two gates for hold.
+
 Hold buffers
 ------------
 
@@ -896,7 +912,12 @@ gated banks kept, since the chains stay as stitched), SRAM inputs about
 about 300 buffers each), functional paths about 1,400. That is about 4,750
 in all. Trials grt-w3-4 and grt-w3-5 did not get there (6,876 and 5,777),
 because the gates that lost their delay buffers to the latency limit made
-their banks early at the fast corner.
+their banks early at the fast corner. The SLVT tree of route-w3-11 holds
+5,081 (740 shift, 2,928 SRAM, 1,413 functional): its skew is a quarter
+lower, and the template SRAM clocks lie within 11 ps of the mean at the
+fast corner in the global-route estimate (grt-w3-10), but the SRAM margin
+of 21 ps in the repair after global routing costs buffers of its own, so
+the SRAM class did not fall to 2,700.
 
 Floorplan
 =========

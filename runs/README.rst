@@ -631,3 +631,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,102
      - `route-w3-11 <route-w3-11.rst>`_
+   * - grt-w3-12
+     - trial as grt-w3-10 with SRAM setup uncertainty kept in the repair, SLVT delay buffers and far registers buffered again after the port balance
+     - -16.0 (global route)
+     - \-
+     - 4,940
+     - +14.2 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-12 <grt-w3-12.rst>`_

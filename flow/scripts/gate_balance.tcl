@@ -95,7 +95,7 @@ proc balance_clock_gates {tolerance} {
             set name "gate_delay_$index"
             incr index
             lassign [$clock_pin getAvgXY] found x y
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$clock_pin getNet] getName] \
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[$clock_pin getNet] getName] \
                 -load_pins [list "[$gate getName]/CLK"] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -buffer_name $name -net_name $name
             estimate_parasitics -placement

@@ -275,7 +275,7 @@ namespace eval port_balance {
         foreach driver $early_leaves {
             set input [$driver findITerm A]
             lassign [$input getAvgXY] found x y
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$input getNet] getName] \
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [[$input getNet] getName] \
                 -load_pins [list "[$driver getName]/A"] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -buffer_name port_leaf_delay_$delays -net_name port_leaf_delay_$delays
             incr delays

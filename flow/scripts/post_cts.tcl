@@ -6,7 +6,10 @@ set block [ord::get_db_block]
 # The tree builder's buffers come in SLVT (CTS_BUF_LIST), and so do the clock gates and the
 # flow's own tree buffers below, since the register latency is about eight buffer stages
 # and a gate (plan, Clock tree sizes; trial grt-w3-8). The delay buffers that balance
-# gates, ports and ctl_clk stay LVT, as they are there for their delay.
+# gates, ports and ctl_clk are SLVT too: balanced at the fast corner, LVT delay buffers
+# below an SLVT tree came relatively later at the slow corner, and in route-w3-11 the
+# registers behind u_gen.head_clk's gate (a BUFx4 LVT delay buffer ahead of it) were the
+# latest, a port register among them 47.6 ps after the mean (47.05 ps allowed).
 set icg_slvt [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
 set icg_swaps 0
 foreach inst [$block getInsts] {
@@ -100,79 +103,84 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-set far_groups {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set box [$inst getBBox]
-    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$distance > 30000} { lappend far [list $iterm $x $y $distance] }
-    }
-
-    # Far registers can lie on opposite sides of their driver. In route-w3-5 one buffer
-    # at the centroid of four registers east of its driver and one 110 um west of it gave
-    # that one 67.6 ps of clock slew at the typical corner. The far registers are
-    # therefore grouped as the leaf clusters are, within 20 um of the farthest one.
-    set far [lsort -real -decreasing -index 3 $far]
-    while {[llength $far]} {
-        lassign [lindex $far 0] seed seed_x seed_y
-        set members {}
-        set rest {}
-        foreach entry $far {
-            lassign $entry iterm x y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= 20000} { lappend members $entry } else { lappend rest $entry }
+proc buffer_far_registers {prefix pattern} {
+    set block [ord::get_db_block]
+    set far_groups {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set box [$inst getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > 30000} { lappend far [list $iterm $x $y $distance] }
         }
-        lappend far_groups [list $net $members]
-        set far $rest
-    }
-}
-set index 0
-set lifted_far 0
-foreach group $far_groups {
-    lassign $group net members
-    set sum_x 0.0
-    set sum_y 0.0
-    set pins {}
-    foreach entry $members {
-        lassign $entry iterm x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend pins "[[$iterm getInst] getName]/CLK"
-    }
-    set count [llength $members]
-    set center_x [expr {$sum_x / $count}]
-    set center_y [expr {$sum_y / $count}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
-        -location [list [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}]] \
-        -buffer_name clock_far_$index -net_name clock_far_$index
-    incr index
 
-    # A group more than 60 um from its leaf buffer would also get a repeater on its feed
-    # below, two stages behind the leaf's other registers. In route-w3-6 such a register
-    # (u_rx.age_high_borrowed[0], 100 um away) came 65.5 ps after the port registers' mean
-    # at the slow corner. Its buffer therefore takes the leaf buffer's own input, one
-    # stage earlier.
-    set leaf [net_driver_inst $net]
-    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
-    set leaf_box [$leaf getBBox]
-    set leaf_distance [expr {abs($center_x - ([$leaf_box xMin] + [$leaf_box xMax]) / 2) + abs($center_y - ([$leaf_box yMin] + [$leaf_box yMax]) / 2)}]
-    if {$leaf_distance <= 60000} continue
-    set far_buffer [net_driver_inst [[[[lindex $members 0 0] getInst] findITerm CLK] getNet]]
-    set input [$far_buffer findITerm A]
-    $input disconnect
-    $input connect [[$leaf findITerm A] getNet]
-    incr lifted_far
+        # Far registers can lie on opposite sides of their driver. In route-w3-5 one buffer
+        # at the centroid of four registers east of its driver and one 110 um west of it gave
+        # that one 67.6 ps of clock slew at the typical corner. The far registers are
+        # therefore grouped as the leaf clusters are, within 20 um of the farthest one.
+        set far [lsort -real -decreasing -index 3 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed seed_x seed_y
+            set members {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry iterm x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= 20000} { lappend members $entry } else { lappend rest $entry }
+            }
+            lappend far_groups [list $net $members]
+            set far $rest
+        }
+    }
+    set index 0
+    set lifted_far 0
+    foreach group $far_groups {
+        lassign $group net members
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach entry $members {
+            lassign $entry iterm x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins "[[$iterm getInst] getName]/CLK"
+        }
+        set count [llength $members]
+        set center_x [expr {$sum_x / $count}]
+        set center_y [expr {$sum_y / $count}]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
+            -location [list [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}]] \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+        incr index
+
+        # A group more than 60 um from its leaf buffer would also get a repeater on its feed
+        # below, two stages behind the leaf's other registers. In route-w3-6 such a register
+        # (u_rx.age_high_borrowed[0], 100 um away) came 65.5 ps after the port registers' mean
+        # at the slow corner. Its buffer therefore takes the leaf buffer's own input, one
+        # stage earlier.
+        set leaf [net_driver_inst $net]
+        if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
+        set leaf_box [$leaf getBBox]
+        set leaf_distance [expr {abs($center_x - ([$leaf_box xMin] + [$leaf_box xMax]) / 2) + abs($center_y - ([$leaf_box yMin] + [$leaf_box yMax]) / 2)}]
+        if {$leaf_distance <= 60000} continue
+        set far_buffer [net_driver_inst [[[[lindex $members 0 0] getInst] findITerm CLK] getNet]]
+        set input [$far_buffer findITerm A]
+        $input disconnect
+        $input connect [[$leaf findITerm A] getNet]
+        incr lifted_far
+    }
+    return [list [llength $far_groups] $lifted_far]
 }
+lassign [buffer_far_registers clock_far clkbuf_*] far_count lifted_far
 detailed_placement
-puts "post_cts: $leaf_moves leaf buffers moved to their registers, [llength $far_groups] far register groups buffered, $lifted_far fed from above their leaf"
+puts "post_cts: $leaf_moves leaf buffers moved to their registers, $far_count far register groups buffered, $lifted_far fed from above their leaf"
 
 # SRAM clocks onto the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net that drives
@@ -348,7 +356,7 @@ for {set step 0} {$step < 12} {incr step} {
     set lag [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival ctl_clk slow]}]
     puts [format "post_cts: ctl_clk mean register latency %.1f ps ahead of core_clk" $lag]
     if {$lag < 10} break
-    set cell [expr {$lag > 40 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set cell [expr {$lag > 40 ? "BUFx4_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
     lassign [$ctl_pin getFirstPinLocation] found x y
     insert_buffer -buffer_cell $cell -net [[$ctl_pin getNet] getName] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 4}]] \
         -buffer_name ctl_clk_delay_$step
@@ -377,6 +385,14 @@ detailed_placement
 # valid registers below it came late) and gave the port leaves a slow edge. The same
 # repeaters as above go on these feeds, and the port registers are balanced once more.
 repeat_long_feeds clock_refeed
+detailed_placement
+# Registers that the balance moved, and that the repeaters left more than 30 um from their
+# driver, get a leaf of their own as in the first step: in route-w3-11 the port register
+# u_gen.slot_accepted[4] hung 89 um from its driver after this step, the repair after
+# global routing split that wire, and the register read 60.7 ps of clock slew at the
+# typical corner (60 ps allowed).
+lassign [buffer_far_registers clock_far_late *] far_count lifted_far
+puts "post_cts: $far_count far register groups buffered after the port balance, $lifted_far fed from above their leaf"
 detailed_placement
 estimate_parasitics -placement
 port_balance::balance 25.0

@@ -30,3 +30,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend sram_clock_pins [get_pins "[$inst getName]/clk"] }
 }
 set_clock_uncertainty -hold 21 $sram_clock_pins
+# An uncertainty set on a pin replaces the clock's at that pin for both checks, so the
+# constraints' 28 ps of setup uncertainty is set there again: without it the repair and
+# the threshold swap after routing read the SRAM input setup 28 ps too well, and route-w3-11
+# missed setup at sign-off by 4.9 ps on a u_stats SRAM write-data input where the flow had
+# read +12.4 ps.
+set_clock_uncertainty -setup 28 $sram_clock_pins
