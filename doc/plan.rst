@@ -697,8 +697,11 @@ at 408.8 ps against the 400 ps target below, and the trials that moved
 leaves on an LVT tree (grt-w3-3 to grt-w3-6) only traded late registers on
 one branch for late ones on another. The tree is therefore built of SLVT
 ``BUFx12``, and the flow swaps the clock gates to SLVT once the tree is
-built; the delay buffers that balance gates, ports and ``ctl_clk`` stay LVT,
-since they are there for their delay. The ASAP7 Liberty gives the SLVT
+built. The delay buffers that balance gates, ports and ``ctl_clk`` are SLVT
+as well: they are balanced at the fast corner, and in route-w3-11 an LVT
+delay buffer ahead of the ``u_gen.head_clk`` gate came relatively later at
+the slow corner and put a port register 47.6 ps after the mean (47.05 ps
+allowed). The ASAP7 Liberty gives the SLVT
 ``BUFx12`` about 14% less delay at the slow corner over the loads of the
 tree. Its leakage at the typical corner is 71.9 nW against 7.2 nW, some
 20 uW more for about 300 tree buffers, against 7.8 mW for the cells of
@@ -724,6 +727,11 @@ Three steps then take out what the SLVT tree of grt-w3-8 still showed:
 - Registers that hang on a net that also feeds buffers, with a mean early
   arrival more than 15 ps before their clock's mean at the fast corner, get
   a leaf buffer of their own. They were the earliest registers of the tree.
+
+The far-register step of the start also runs again after the second
+repeater step, followed by one more register balance: in route-w3-11 a port
+register hung 89 um from its driver once the repeaters went in, and read
+60.7 ps of clock slew at the typical corner (60 ps allowed).
 
 The rules read the placement estimate, as the earlier tree steps do. They
 choose where a net is connected and add buffers, and none of them chooses a
