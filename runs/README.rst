@@ -641,3 +641,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `grt-w3-12 <grt-w3-12.rst>`_
+   * - eco-trial-2
+     - the ECO's synthesis and edit on route-w3-11's database, to global route; the ECO moves the tree by 0.2 ps there
+     - -16.4 (global route)
+     - \-
+     - 5,088
+     - +8.0 (global route)
+     - \-
+     - \-
+     - \-
+     - `eco-trial-2 <eco-trial-2.rst>`_
