@@ -651,3 +651,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `eco-trial-2 <eco-trial-2.rst>`_
+   * - route-w3-12
+     - grt-w3-12 routed (trial); check_targets passes every target, 4,940 hold buffers; SIGNOFF FAIL on one port register (64.0 ps from the mean)
+     - +10.5
+     - 0.0
+     - 4,940
+     - +2.0
+     - 0 (global route)
+     - 0
+     - 10,091
+     - `route-w3-12 <route-w3-12.rst>`_

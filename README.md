@@ -33,48 +33,50 @@ causes. They are the core_clk insertion delay at the slow corner (400 ps) in bot
 the core_clk skew at the slow corner (100 ps) in the ECO. Fast-corner hold in the ECO is met
 with 0.02 ps of margin (see Open).
 
-Release 1.0 is still the current release. The work toward 1.1 below has not yet reached a
-routed frozen layout. The frozen flow on main differs from release 1.0's only in the threshold
-swap session, which now reads the extracted parasitics for each corner, so its hold floor sees
-the fast corner's wires; no routed run has used it yet.
+**Release 1.0 is still the current release.** The flow on main has a new clock tree stage
+(below), which two routed trials on release 1.0's placement measured; the better one,
+route-w3-12, meets every target of the plan that `check_targets` measures but fails sign-off on
+one port register, so release 1.1 is not named. Release 1.0 builds from its own commit.
 
 ## Toward release 1.1
 
-- **The ECO's layout repeats.** Run from another work folder, the ECO's edit gave another
-  database, because its scan-path sweep took nets in the order of their Tcl handles, which carry
-  memory addresses (runs/eco-repeat-1.rst). With every set of nets in name order (07139c1), two
-  ECO layouts from one commit, one from this checkout and one from a fresh clone at another path,
-  gave byte-equal netlists and DEF, equal SPEF but for its date, and equal layouts
-  (runs/eco-layout-10.rst, runs/eco-layout-11.rst). Neither went through `signoff run`.
-- **SRAM input hold margin.** The plan now asks 13 ps of fast-corner hold at every SRAM input on
-  top of the 8 ps uncertainty, derived from the flop views' hold rise from TT to FF and the 10%
-  SRAM derate that misses the library hold constraint (`doc/plan.rst`, SRAM input hold).
-  `check_targets` measures it and rejects a bad layout. Both levels miss it: +0.11 ps in
-  route-w3-10 and +0.15 ps in eco-layout-10 (estimates, typical-only SRAM views). The flow's
-  post-route session had read -4.5 ps on that path because it read the SPEF for the slow corner
-  only, and it now reads it for each corner. Giving the SRAM clock pins 21 ps of hold
-  uncertainty in the repair after global routing (trial grt-w3-7) left `u_gen.g_template[0]`
-  at -16.9 ps there, since that SRAM's clock comes 50 to 80 ps late behind a port leaf's delay
-  buffer, so the margin needs that clock at the mean first.
-- **Hold buffers by class.** `scripts/hold_count.tcl` counts them on a final database by the
-  endpoints they delay, in the own checks of both levels. route-w3-10 holds 5,347: 799 on shift
-  links, 3,173 on SRAM inputs, 1,375 on functional short paths (eco-layout-10: 805, 3,173,
-  1,379). The plan's Hold buffers section gives the causes and about 4,750 for a better tree.
-- **Clock tree trials**, each judged at global route on route-w3-10's placement: grt-w3-4 (a
-  gate delay limit at the slow corner, near loads of the long branch moved to a twin, late
-  leaves lifted), grt-w3-5 (without the split, the SRAM clock step again after the port
-  balance) and grt-w3-6 (late SRAM clocks fed from the net nearest the mean). The bulk of the
-  tree got earlier (75 registers above 420 ps in the global-route estimate against 382), but the
-  west transmit port registers, on 200 um of wire from the branch buffer, became the latest
-  (490 to 501 ps against 455 ps), and the hold buffers rose (5,777 to 6,876). The tree stage is
-  back at release 1.0's, and the trials' scripts stay in the history (c40674e). The next step is
-  a feed of their own for the west port leaves from high in the tree.
-- A twin feed for the ECO's new leaf buffers (eco-layout-10) moved the ECO's latest register only
-  from 417.7 to 417.5 ps, because the latest one sits below the `u_rx.frame_clk` gate, where a
-  twin would load the gate.
+Best figures so far, from trial route-w3-12 (the frozen block only, sign-off with its own
+`--out`, not a release run; runs/route-w3-12.rst):
 
-So the three clock rows stay in `signoff/pending`, with two new rows for the SRAM input margin,
-and release 1.1 is not named.
+| target | limit | release 1.0 (route-w3-10) | route-w3-12 |
+|---|---|---|---|
+| core_clk latest register, slow | 400 ps (plan) | 408.8 ps, missed | 370.0 ps |
+| core_clk skew, slow / fast | 100 / 75 ps (plan) | 97.6 / 73.1 ps | 86.2 / 63.1 ps |
+| SRAM input hold, fast | 13 ps (plan) | +0.11 ps, missed | +19.15 ps |
+| hold buffers (shift / SRAM / functional) | fewer than 5,347 | 5,347 (799 / 3,173 / 1,375) | 4,940 (715 / 3,113 / 1,112) |
+| setup, slow | 0 ps | +11.9 ps | +10.5 ps |
+| hold, fast | 0 ps | +0.1 ps | +2.0 ps |
+| port registers from the mean, slow | 47.05 ps | 45.3 ps | **64.0 ps, 1 of 876 over: SIGNOFF FAIL** |
+| SLVT share | 25% | 5.0% | 7.8% |
+
+- **The tree.** Its buffers and clock gates are SLVT (trial grt-w3-8: the latest register at
+  global route from 455.0 to 401.0 ps, for some 20 uW more leakage), and after the port balance
+  the flow buffers long feeds and far registers again, feeds late SRAM clocks again (one SRAM a
+  net, no register made later) and gives early registers inside the tree leaves of their own
+  (grt-w3-9 to grt-w3-12). The balance delay buffers are SLVT too. `doc/plan.rst` (Clock tree
+  sizes) gives the reasons and what each rule reads.
+- **SRAM input hold.** The repair after global routing gives the SRAM clock pins 21 ps of hold
+  uncertainty and keeps the constraints' 28 ps of setup uncertainty there. Trial route-w3-11 lacked
+  the second: an uncertainty set on a pin replaces the clock's for both checks, and sign-off found
+  -4.9 ps of setup at a `u_stats` SRAM input that the flow had read at +12.4 ps.
+- **What is left.** In route-w3-12 the register `u_gen.result_slot[2]` at the north-west corner
+  sits 64.0 ps after the core_clk mean at the slow corner, behind a repeater that the second
+  repeater step put on its 95 um feed. The port balance read it at most 36.1 ps in the placement
+  estimate. The ECO has not been laid into the new tree beyond its edit (eco-trial-2: it moved the
+  tree by 0.2 ps in the global-route estimate), and no release run has used it.
+- **The ECO's layout repeats** (done, 07139c1): two ECO layouts from one commit, from this checkout
+  and from a fresh clone, gave byte-equal netlists and DEF, equal SPEF but its date, and equal
+  layouts (runs/eco-repeat-1.rst, runs/eco-layout-10.rst, runs/eco-layout-11.rst).
+- **Hold buffers by class.** `scripts/hold_count.tcl` counts them in the own checks of both
+  levels. The plan's Hold buffers section gives the causes.
+
+So the three clock rows and the two SRAM input rows stay in `signoff/pending`, with these
+figures.
 
 ## Targets and results
 
@@ -160,15 +162,17 @@ Open:
   in the tree stage (trial grt-w3-3) chose other cells on placement parasitics and made the fast
   skew 108.4 ps, with a port register 80.8 ps after the mean (runs/grt-w3-3.rst). The target needs
   a tree in which the far port leaves of that branch take a buffer of their own near the branch
-  point: a new frozen layout, not run. The frozen block's figure is that of route-w3-7 to
-  route-w3-10 alike.
+  point. The frozen block's figure is that of route-w3-7 to route-w3-10 alike. The SLVT tree of
+  the flow on main meets the target in trials route-w3-11 (361.0 ps) and route-w3-12 (370.0 ps),
+  which are not releases (see Toward release 1.1).
 - Hold at the fast corner is met with 0.02 ps of margin in the ECO's layout (eco-layout-9) and
   0.1 ps in the frozen block, on a frozen `u_stats` register into an SRAM write-data input. The
   plan's SRAM input margin of 13 ps is missed on both levels (pending rows). The flow's own
   post-route estimate read -4.5 ps there because it timed the fast corner without the extracted
   wires (now fixed), and the repair after global routing, which set the margin, lost 15 ps to
   the routed wires. ORFS's final report reads its SPEF the same way, so its fast-corner hold
-  figure (-4.6 ps in eco-layout-10) understates hold too.
+  figure (-4.6 ps in eco-layout-10) understates hold too. The flow on main gives the SRAM clock
+  pins the margin in that repair, and trial route-w3-12 read +19.15 ps.
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,464 markers
   (44,216 in the ECO's layout) in rules that stock blocks also break were not judged.
 - The ECO's layout misses the plan's core_clk skew (104.8 ps against 100 ps) and insertion delay
