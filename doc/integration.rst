@@ -262,8 +262,8 @@ the script's share rule. The ``ctl_clk`` flops have
 separate chains, so no chain mixes clocks. In shift mode ``scan_en`` is 1
 and both clocks run at 10 ns in phase, with 4 ns allowed at all ports. In
 functional mode ``scan_en`` must be held at 0. The chain order follows
-placement and, inside each chain, the clock tree's leaves (latest first); it is
-read from the hand-off netlist.
+placement and, inside each chain, the clock tree's leaves (latest first, after
+a first flop near the clock's mean); it is read from the hand-off netlist.
 
 Hand-off views
 ==============

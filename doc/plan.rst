@@ -785,7 +785,14 @@ stitched by placement after global placement, 16 chains of at most 1,000
 flops each. Once the clock tree is built, the flops inside each chain are put
 in order of their clock leaf's arrival, latest first, so that a shift path runs
 from a later or equal clock to an earlier one and needs no hold buffer; each
-chain keeps its flops and its ports. The ``ctl_clk`` flops (slave, staging and snapshot words, more
+chain keeps its flops and its ports. The first flop of a chain is a port
+register in shift mode (``scan_in``), held like every port register within 5%
+of the period of its clock's mean, so it is not the latest leaf's: the flop
+nearest the mean goes first (of those within 10 ps at both corners in the
+placement estimate, the one nearest the scan input's driver), and the rest
+follow latest first. Its one link into the latest leaf takes hold buffers.
+Trial route-w3-12, which put the latest leaf first, missed sign-off on chain
+4's first flop, 64.0 ps after the core_clk mean at the slow corner. The ``ctl_clk`` flops (slave, staging and snapshot words, more
 than 1,024) get separate chains, so no chain mixes clocks and no lock-up latch
 is needed. No chain ends on the first stage of a synchronizer. ``scan_en``
 drives the test enable (SE) of all clock gates. In the RTL ``scan_in`` is

@@ -192,10 +192,29 @@ proc scan_order::check_unchanged {before} {
 # every 40 um along the straight line, driving the scan input only, and the net that the
 # scan input takes is returned.
 proc scan_order::link_repeaters {block from to net} {
-    variable repeaters
-    set spacing 40000
     lassign [[$from findITerm QN] getAvgXY] found from_x from_y
     lassign [[$to findITerm SI] getAvgXY] found to_x to_y
+    return [line_repeaters $block $from_x $from_y $to_x $to_y $net]
+}
+
+# The same repeaters on the feed from the chain's scan input driver to its first flop,
+# which the head choice below can take up to some 160 um away
+proc scan_order::head_repeaters {block net to} {
+    set source [driver $net]
+    if {$source ne ""} {
+        lassign [$source getAvgXY] found from_x from_y
+    } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign [[$to findITerm SI] getAvgXY] found to_x to_y
+    return [line_repeaters $block $from_x $from_y $to_x $to_y $net]
+}
+
+proc scan_order::line_repeaters {block from_x from_y to_x to_y net} {
+    variable repeaters
+    set spacing 40000
     set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set count [expr {($length - 1) / $spacing}]
     if {$count < 1} { return $net }
@@ -215,6 +234,50 @@ proc scan_order::link_repeaters {block from to net} {
     return $net
 }
 
+# Offset of a flop's clock arrival from its clock's mean register arrival: the largest at
+# the corners in use, midway between early and late, as port_balance.tcl reads it
+proc scan_order::mean_offset {inst means} {
+    set pin "[$inst getName]/CLK"
+    set clocks [get_property [get_pins $pin] clocks]
+    if {[llength $clocks] != 1} { return 1e9 }
+    set clock [get_property [lindex $clocks 0] full_name]
+    if {![dict exists $means $clock]} { return 1e9 }
+    return [port_balance::offset [port_balance::pin_arrivals $pin $clock] [dict get $means $clock]]
+}
+
+# Index in keyed of the unit that goes first on the chain
+proc scan_order::head_unit {keyed head_net} {
+    variable means
+    set source [driver $head_net]
+    if {$source ne ""} {
+        lassign [$source getAvgXY] found source_x source_y
+    } else {
+        set box [[lindex [$head_net getBTerms] 0] getBBox]
+        set source_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set source_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set best -1
+    set best_key {}
+    for {set index 0} {$index < [llength $keyed]} {incr index} {
+        set inst [lindex [lindex $keyed $index] 3 0]
+        set offset [mean_offset $inst $means]
+        lassign [[$inst findITerm SI] getAvgXY] found x y
+        set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+        # within 10 ps, nearest first; beyond it, smallest offset first
+        set key [expr {$offset <= 10.0 ? [list 0 $distance] : [list 1 $offset]}]
+        if {$best < 0 || [lindex $key 0] < [lindex $best_key 0]
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $index
+            set best_key $key
+            set best_distance $distance
+        }
+    }
+    set inst [lindex [lindex $keyed $best] 3 0]
+    utl::info FLW 929 [format "scan order: %s first, %.1f ps from its clock's mean, %.1f um from the scan input's driver" \
+        [$inst getName] [mean_offset $inst $means] [expr {$best_distance / 1000.0}]]
+    return $best
+}
+
 proc scan_order::reorder {chains} {
     set before [functional_inputs]
     reorder_chains $chains
@@ -224,7 +287,15 @@ proc scan_order::reorder {chains} {
 proc scan_order::reorder_chains {chains} {
     variable async_ports
     variable path_buffers
+    variable means
     set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set means {}
+    foreach clock {core_clk ctl_clk} {
+        foreach corner {slow fast} {
+            dict set means $clock $corner [mean_clock_arrival $clock $corner]
+        }
+    }
     set die [$block getDieArea]
     set scale_x [expr {1023.0 / [$die dx]}]
     set scale_y [expr {1023.0 / [$die dy]}]
@@ -267,6 +338,17 @@ proc scan_order::reorder_chains {chains} {
         set keyed [lsort -integer -index 2 $keyed]
         set keyed [lsort -index 1 $keyed]
         set keyed [lsort -real -decreasing -index 0 $keyed]
+
+        # The chain's first flop is a port register of the shift mode, which sign-off holds
+        # within 5% of the period of its clock's mean register arrival at every corner, and
+        # latest first put the latest leaf there: in route-w3-12 u_gen.result_slot[2], the
+        # first flop of chain 4, came 64.0 ps after the core_clk mean at the slow corner
+        # (47.05 ps allowed), and the port balance, which runs before the reorder and
+        # knows no chain ends, never saw it. The unit whose first flop lies nearest its
+        # clock's mean goes first (of those within 10 ps at both corners, the one nearest
+        # the driver of the chain's first scan input), and the rest follow latest first.
+        set head [head_unit $keyed $head_net]
+        set keyed [concat [list [lindex $keyed $head]] [lreplace $keyed $head $head]]
         set ordered {}
         foreach entry $keyed { lappend ordered {*}[lindex $entry 3] }
 
@@ -275,9 +357,12 @@ proc scan_order::reorder_chains {chains} {
         set previous ""
         foreach inst $ordered {
             set si [$inst findITerm SI]
-            set feed $net
             if {$previous ne ""} {
                 set feed [link_repeaters $block $previous $inst $net]
+            } elseif {[$si getNet] eq $net} {
+                set feed $net
+            } else {
+                set feed [head_repeaters $block $net $inst]
             }
             if {[$si getNet] ne $feed} {
                 $si disconnect
