@@ -661,3 +661,33 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,091
      - `route-w3-12 <route-w3-12.rst>`_
+   * - cts-w3-11
+     - trial: the port balance once more after the SRAM feeds and early leaves; worse (54.2 ps worst in the estimate), stopped after the tree stage; found that the miss of route-w3-12 is a scan chain's first flop
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `cts-w3-11 <cts-w3-11.rst>`_
+   * - grt-w3-13
+     - trial: each scan chain's first flop near the clock's mean (2aea62f); the north-west transmit port registers 52.5 ps from the mean at global route on a 177 um unrepeated feed; a release run of 2aea62f stopped on it
+     - +1.1 (global route)
+     - \-
+     - 5,014
+     - +6.5 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-13 <grt-w3-13.rst>`_
+   * - grt-w3-14
+     - trial as grt-w3-13 with repeaters on the feeds that the late far-register step stretches; every port register within 36.2 ps of the mean at global route
+     - -11.1 (global route)
+     - \-
+     - 4,957
+     - +14.9 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-14 <grt-w3-14.rst>`_

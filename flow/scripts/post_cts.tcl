@@ -394,6 +394,16 @@ detailed_placement
 lassign [buffer_far_registers clock_far_late *] far_count lifted_far
 puts "post_cts: $far_count far register groups buffered after the port balance, $lifted_far fed from above their leaf"
 detailed_placement
+# A group fed from above its leaf can hang far from that net's driver: in trial grt-w3-13
+# the 31 transmit port registers at the core's north-west corner (u_gen.tx_axis_*) took
+# their buffer's input 177 um from clock_refeed_610742 with no repeater, and that wire alone
+# moved them by 15.7 ps between two global routes of the same tree (52.5 ps after the core
+# mean at the slow corner in one, 32.3 ps in the other; sign-off allows 47.05 ps). Feeds
+# that the step above stretched beyond 60 um get the repeaters of the steps before. With
+# them (trial grt-w3-14) the worst port register at global route came 36.2 ps after the
+# mean at the slow corner and 27.1 ps at the fast one, and the transmit registers 27.1 ps.
+repeat_long_feeds clock_late_feed
+detailed_placement
 estimate_parasitics -placement
 port_balance::balance 25.0
 detailed_placement
