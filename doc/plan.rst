@@ -731,7 +731,24 @@ Three steps then take out what the SLVT tree of grt-w3-8 still showed:
 The far-register step of the start also runs again after the second
 repeater step, followed by one more register balance: in route-w3-11 a port
 register hung 89 um from its driver once the repeaters went in, and read
-60.7 ps of clock slew at the typical corner (60 ps allowed).
+60.7 ps of clock slew at the typical corner (60 ps allowed). A group that
+this step feeds from above its leaf can hang far from that net's driver, so
+the feeds it stretches beyond 60 um get the same halfway repeaters. In
+grt-w3-13 the 31 transmit port registers at the north-west corner hung on
+177 um of unrepeated wire there, and the global router laid it 15.7 ps
+slower than on the same tree in another run (52.5 ps from the mean at the
+slow corner, against 47.05 ps allowed); with the repeater, trial grt-w3-14
+put every port register within 36.2 ps of the mean at global route.
+
+The first flop of each scan chain is a port register of the shift mode, and
+the scan order (Test) now puts a flop near the clock's mean there; with the
+latest leaf first, route-w3-12 missed sign-off on chain 4's first flop.
+
+The port offsets that these steps aim at are read on the placement
+estimate, which read route-w3-12's miss (``u_gen.result_slot[2]``) at
+45.9 ps where sign-off read 64.0 ps; the global-route estimate read 59.9 ps.
+Each trial is therefore judged on the port registers' offsets at global
+route, with the flow's own list of port registers and the chain ends.
 
 The rules read the placement estimate, as the earlier tree steps do. They
 choose where a net is connected and add buffers, and none of them chooses a
