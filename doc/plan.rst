@@ -741,7 +741,7 @@ slow corner, against 47.05 ps allowed); with the repeater, trial grt-w3-14
 put every port register within 36.2 ps of the mean at global route.
 
 The first flop of each scan chain is a port register of the shift mode, and
-the scan order (Test) now puts a flop near the clock's mean there; with the
+the scan order (below) now puts a flop near the clock's mean there; with the
 latest leaf first, route-w3-12 missed sign-off on chain 4's first flop.
 
 The port offsets that these steps aim at are read on the placement
