@@ -691,3 +691,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `grt-w3-14 <grt-w3-14.rst>`_
+   * - grt-w3-15
+     - trial as grt-w3-14 with direct repeater feeds for late port leaves, chosen on the placement estimate; worse at global route (39.7 ps worst port register, latest register 401.0 ps); not taken
+     - -5.3 (global route)
+     - \-
+     - 4,932
+     - +11.9 (global route)
+     - \-
+     - \-
+     - \-
+     - `grt-w3-15 <grt-w3-15.rst>`_
