@@ -701,3 +701,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `grt-w3-15 <grt-w3-15.rst>`_
+   * - route-w3-13
+     - grt-w3-14 routed (trial, not a release run); SIGNOFF PASS (29 passed), check_targets passes every target, 4,957 hold buffers; the ECO not laid in
+     - +11.4
+     - 0.0
+     - 4,957
+     - +3.8
+     - 0 (global route)
+     - 0
+     - 10,101
+     - `route-w3-13 <route-w3-13.rst>`_

@@ -34,41 +34,52 @@ the core_clk skew at the slow corner (100 ps) in the ECO. Fast-corner hold in th
 with 0.02 ps of margin (see Open).
 
 **Release 1.0 is still the current release.** The flow on main has a new clock tree stage
-(below), which two routed trials on release 1.0's placement measured; the better one,
-route-w3-12, meets every target of the plan that `check_targets` measures but fails sign-off on
-one port register, so release 1.1 is not named. Release 1.0 builds from its own commit.
+(below). Its routed trial route-w3-13, on release 1.0's placement, passes sign-off (SIGNOFF PASS
+tct, 29 passed) and every target of the plan that `check_targets` measures, but it is a trial of
+the frozen block alone: no release run has used the flow, and the ECO has not been laid into its
+tree and routed, so release 1.1 is not named. Release 1.0 builds from its own commit.
 
 ## Toward release 1.1
 
-Best figures so far, from trial route-w3-12 (the frozen block only, sign-off with its own
-`--out`, not a release run; runs/route-w3-12.rst):
+Best figures so far, from trial route-w3-13 (the frozen block only, sign-off with its own
+`--out`, not a release run; runs/route-w3-13.rst):
 
-| target | limit | release 1.0 (route-w3-10) | route-w3-12 |
-|---|---|---|---|
-| core_clk latest register, slow | 400 ps (plan) | 408.8 ps, missed | 370.0 ps |
-| core_clk skew, slow / fast | 100 / 75 ps (plan) | 97.6 / 73.1 ps | 86.2 / 63.1 ps |
-| SRAM input hold, fast | 13 ps (plan) | +0.11 ps, missed | +19.15 ps |
-| hold buffers (shift / SRAM / functional) | fewer than 5,347 | 5,347 (799 / 3,173 / 1,375) | 4,940 (715 / 3,113 / 1,112) |
-| setup, slow | 0 ps | +11.9 ps | +10.5 ps |
-| hold, fast | 0 ps | +0.1 ps | +2.0 ps |
-| port registers from the mean, slow | 47.05 ps | 45.3 ps | **64.0 ps, 1 of 876 over: SIGNOFF FAIL** |
-| SLVT share | 25% | 5.0% | 7.8% |
+| target | limit | release 1.0 (route-w3-10) | route-w3-12 | route-w3-13 |
+|---|---|---|---|---|
+| core_clk latest register, slow | 400 ps (plan) | 408.8 ps, missed | 370.0 ps | 373.3 ps |
+| core_clk skew, slow / fast | 100 / 75 ps (plan) | 97.6 / 73.1 ps | 86.2 / 63.1 ps | 88.2 / 67.2 ps |
+| SRAM input hold, fast | 13 ps (plan) | +0.11 ps, missed | +19.15 ps | +18.39 ps |
+| hold buffers (shift / SRAM / functional) | fewer than 5,347 | 5,347 (799 / 3,173 / 1,375) | 4,940 (715 / 3,113 / 1,112) | 4,957 (699 / 3,139 / 1,119) |
+| setup, slow | 0 ps | +11.9 ps | +10.5 ps | +11.4 ps |
+| hold, fast | 0 ps | +0.1 ps | +2.0 ps | +3.8 ps |
+| port registers from the mean, slow | 47.05 ps | 45.3 ps | **64.0 ps, 1 of 876 over: SIGNOFF FAIL** | 36.0 ps, none over: **SIGNOFF PASS** |
+| SLVT share | 25% | 5.0% | 7.8% | 7.8% |
 
 - **The tree.** Its buffers and clock gates are SLVT (trial grt-w3-8: the latest register at
   global route from 455.0 to 401.0 ps, for some 20 uW more leakage), and after the port balance
-  the flow buffers long feeds and far registers again, feeds late SRAM clocks again (one SRAM a
-  net, no register made later) and gives early registers inside the tree leaves of their own
-  (grt-w3-9 to grt-w3-12). The balance delay buffers are SLVT too. `doc/plan.rst` (Clock tree
-  sizes) gives the reasons and what each rule reads.
+  the flow buffers long feeds and far registers again, puts repeaters on the feeds that the far
+  registers' step stretches, feeds late SRAM clocks again (one SRAM a net, no register made
+  later) and gives early registers inside the tree leaves of their own (grt-w3-9 to grt-w3-14).
+  The balance delay buffers are SLVT too. `doc/plan.rst` (Clock tree sizes) gives the reasons and
+  what each rule reads.
+- **Scan chain heads.** The first flop of each scan chain is a port register of the shift mode.
+  The scan order had put the latest leaf there, and route-w3-12 missed sign-off on chain 4's
+  first flop (`u_gen.result_slot[2]`, 64.0 ps after the mean); the flop nearest the clock's mean
+  now goes first (grt-w3-13).
+- **Port offsets are judged at global route.** The placement estimate read that miss at 45.9 ps,
+  the global-route estimate at 59.9 ps; in route-w3-13 the global route read the worst port
+  register at 36.2 ps and sign-off at 36.0 ps. A rule that chose direct repeater feeds on the
+  placement estimate made the north-west port registers later once globally routed (grt-w3-15)
+  and was not taken.
 - **SRAM input hold.** The repair after global routing gives the SRAM clock pins 21 ps of hold
   uncertainty and keeps the constraints' 28 ps of setup uncertainty there. Trial route-w3-11 lacked
   the second: an uncertainty set on a pin replaces the clock's for both checks, and sign-off found
   -4.9 ps of setup at a `u_stats` SRAM input that the flow had read at +12.4 ps.
-- **What is left.** In route-w3-12 the register `u_gen.result_slot[2]` at the north-west corner
-  sits 64.0 ps after the core_clk mean at the slow corner, behind a repeater that the second
-  repeater step put on its 95 um feed. The port balance read it at most 36.1 ps in the placement
-  estimate. The ECO has not been laid into the new tree beyond its edit (eco-trial-2: it moved the
-  tree by 0.2 ps in the global-route estimate), and no release run has used it.
+- **What is left.** One clean `make signoff` of the flow on main at 8 threads, which lays the ECO
+  into the new tree and routes it (no ECO layout on the SLVT tree has been routed; eco-trial-2
+  took its edit to global route only), then `signoff run --release` on both levels, views and
+  `doc/integration.rst` latencies. A release run of `2aea62f` was started and stopped in its tree
+  stage once grt-w3-13 showed the north-west port registers 52.5 ps from the mean.
 - **The ECO's layout repeats** (done, 07139c1): two ECO layouts from one commit, from this checkout
   and from a fresh clone, gave byte-equal netlists and DEF, equal SPEF but its date, and equal
   layouts (runs/eco-repeat-1.rst, runs/eco-layout-10.rst, runs/eco-layout-11.rst).
