@@ -711,3 +711,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,101
      - `route-w3-13 <route-w3-13.rst>`_
+   * - eco-trial-3
+     - the ECO's synthesis and edit on route-w3-13's database, to global route; latest register, skew and port registers as the frozen tree's there
+     - +7.2 (global route)
+     - \-
+     - 4,960
+     - +10.8 (global route)
+     - \-
+     - \-
+     - \-
+     - `eco-trial-3 <eco-trial-3.rst>`_

@@ -76,8 +76,9 @@ Best figures so far, from trial route-w3-13 (the frozen block only, sign-off wit
   the second: an uncertainty set on a pin replaces the clock's for both checks, and sign-off found
   -4.9 ps of setup at a `u_stats` SRAM input that the flow had read at +12.4 ps.
 - **What is left.** One clean `make signoff` of the flow on main at 8 threads, which lays the ECO
-  into the new tree and routes it (no ECO layout on the SLVT tree has been routed; eco-trial-2
-  took its edit to global route only), then `signoff run --release` on both levels, views and
+  into the new tree and routes it (no ECO layout on the SLVT tree has been routed; eco-trial-3
+  took the edit into route-w3-13's database to global route only, where the latest register,
+  skew and port registers stayed as the frozen tree's), then `signoff run --release` on both levels, views and
   `doc/integration.rst` latencies. A release run of `2aea62f` was started and stopped in its tree
   stage once grt-w3-13 showed the north-west port registers 52.5 ps from the mean.
 - **The ECO's layout repeats** (done, 07139c1): two ECO layouts from one commit, from this checkout
