@@ -197,6 +197,8 @@ Transmit
 Receive
    ``tready`` comes from a register and drops when needed to keep the beats
    that complete a tag (called tag beats below) at least three cycles apart.
+   A tag beat is beat 1 of a frame with EtherType 0x0800 and beat 2 of one
+   with EtherType 0x86DD, whatever the rest of the parse finds.
    A frame's result waits at most one frame deep, which never fills, so it
    does not stop the port. With 64-byte frames arriving back to back at
    one frame per three cycles or slower, ``tready`` stays high. The MAC
@@ -514,9 +516,9 @@ event for the stream held in the entry.
      - duplicate + 1, nothing else
    * - Hit, ``tuser`` = 0
      - latency minimum, maximum and sum updated, the sequence rule applied,
-       then exactly one of: checksum error + 1 (verdict bad), mismatch + 1
-       (no match under the policy of the template the frame was sent
-       from), good + 1
+       then exactly one of, in this order: checksum error + 1 (verdict bad),
+       else mismatch + 1 (no match under the policy of the template the
+       frame was sent from), else good + 1
    * - Lost (entry aged out)
      - lost + 1
 
@@ -545,9 +547,10 @@ ages out when a check of its slot finds
 ``(now - insert time) mod 2^24 > AGING_TIMEOUT``, with both times taken as
 ``age_counter[TIME_SHIFT +: 24]``. ``tod_time`` serves latency only. The scan
 reaches all slots within about 0.72 us while its queue has room and
-``CONTROL.aging`` is 1. A frame
-whose entry has aged out counts as lost and, if it still returns, as a
-received duplicate.
+``CONTROL.aging`` is 1. While the lost queue is full the scan waits, and at
+the full receive rate lost events are counted at about one in six cycles.
+A frame whose entry has aged out counts as lost and, if it still returns, as
+a received duplicate.
 
 An insert is refused when all candidate slots of the frame's key are valid.
 The frame is then not sent, its sequence number stays used (a gap that is
@@ -656,8 +659,8 @@ the first has been taken. A read raises ``arready`` the cycle after ``arvalid`` 
      - STATUS
      - RO
      - 0
-     - [0] busy, a command is in flight. [1] error, the last command ended
-       with SLVERR. [2] the core is in reset. [7:4] ``WAYS``.
+     - [0] busy, from the acceptance of a COMMAND write until its
+       ``bvalid`` rises. [1] error, the last command ended with SLVERR. [2] the core is in reset. [7:4] ``WAYS``.
    * - 0x008
      - COMMAND
      - WO
@@ -803,7 +806,8 @@ The settings are core registers, reset by a core reset only.
      - 96
    * - 5
      - PACING
-     - [15:0] minimum cycles between frames, values below 3 act as 3
+     - [15:0] minimum cycles between the issues of two frames, values
+       below 3 act as 3. After a core reset the count starts at the reset.
      - 3
    * - 6
      - AGING_TIMEOUT
@@ -835,6 +839,9 @@ The settings are core registers, reset by a core reset only.
      - Frames sent (counted when the first beat is accepted), 32-bit
        counter, writable
      - 0
+
+Bits above the fields of PACING, AGING_TIMEOUT and CONTROL are ignored and
+read 0.
 
 Frames are generated only while ``CONTROL.run`` is 1 and the stream is
 enabled. Stream enables are cleared by a core reset. Receive checking runs
@@ -915,8 +922,8 @@ Ordering
        apply to the new record. Lost events of its stream that were queued
        before the command started are applied before it, and lost events
        queued after that may be applied after it. Every RXSTATE_WRITE and
-       RXSTATE_READ completes at most 50 ``core_clk`` cycles after it
-       starts, under any mix of receive, lost and other-stream events, and
+       RXSTATE_READ completes at most 7 x (2 x ``WAYS`` + 1) + 1 ``core_clk``
+       cycles after it starts (50 at three ways), under any mix of receive, lost and other-stream events, and
        at most 8 cycles after it starts with receive events alone. The
        count runs from the first cycle of ``rxs_cmd_valid`` at the
        statistics unit to the cycle of ``rxs_cmd_done``, so a command done
@@ -935,7 +942,8 @@ Ordering
      - Each word returns old or new whole (order free). Software reads SNAP
        after the B response.
    * - AXI4-Lite read and write of one register in the same cycle
-     - The read returns the old value.
+     - The read returns the old value. A read accepted in a later cycle
+       returns the new value.
    * - First access after a reset ends
      - A request presented in the first cycle after the reset ends is
        accepted one cycle later, as any request is, and sees the reset values.

@@ -78,8 +78,11 @@ Units
      - ICG wrapper (``ICGx1_ASAP7_75t_L``) and two-flop reset synchronizer
    * - ``tct_crc16``, ``tct_crc32``, ``tct_csum``
      - none
-     - Parallel CRC-16 and CRC-32 next-state functions and the
-       one's-complement sum of a 256-bit word
+     - Parallel CRC-16 and CRC-32 next-state functions, and the
+       one's-complement sum of a 256-bit word (sum of the words
+       ``data[16k+15:16k]`` with end-around carry, not inverted). ``tct_csum``
+       is not instantiated in ``tct``, since the generator and the receive
+       checker form their sums themselves.
 
 Transmit path
 =============
@@ -1209,7 +1212,8 @@ is a loop of 3 x 768 x 0.215 = 496 cycles (0.47 us) at full rate and about
 
 The specification's supported loop latency is 496 cycles (0.47 us) at full
 rate, and the specification's refusal share at that latency is 2% of
-inserts. The share leaves room over the 1% estimate for sampling and for the
+inserts, for sequence numbers that start at random or all at one value.
+Start values chosen so that keys collide can raise it. The share leaves room over the 1% estimate for sampling and for the
 cycles that an entry spends in the block's own pipeline beyond the
 translator delay. The pressure run (``test=pressure``) holds the translator
 delay at 496 cycles at full rate and measured 0.45% refused with the streams'
