@@ -71,7 +71,8 @@ set_output_delay {*}$ctl -min 0 $ctl_scan_outputs
 if {[info exists ::env(FLOW_SCAN_EN_FREE)] && $::env(FLOW_SCAN_EN_FREE)} {
     # Flow only: scan_en changes while the clocks are stopped or shifting at 10 ns, so its
     # fan-out to every scan flop and clock gate gets six cycles here instead of one. Sign-off
-    # holds scan_en at 0 in func and times it at 10 ns in shift.
+    # holds scan_en at 0 in func, and shift times it from its pin with 4 ns of input delay
+    # at 10 ns.
     set_multicycle_path -setup -end 6 -from [get_ports scan_en] -to [get_clocks core_clk]
     set_multicycle_path -hold -end 5 -from [get_ports scan_en] -to [get_clocks core_clk]
     set_multicycle_path -setup -end 3 -from [get_ports scan_en] -to [get_clocks ctl_clk]

@@ -7,9 +7,7 @@ create_clock -name ctl_clk -period 10000 [get_ports ctl_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan enable and resets
-# Shift mode holds scan_en high, which selects SI on every scan flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# resets
 # Both resets stay released while the chains shift, so no flop is cleared under the tester
 set_case_analysis 1 [get_ports {core_rst_n ctl_rst_n}]
 
@@ -47,6 +45,9 @@ set_output_delay {*}$ctl -max 4000 $ctl_scan_outputs
 set_output_delay {*}$ctl -min 0 $ctl_scan_outputs
 
 # other core_clk ports
+# scan_en is not held by case analysis here. Its 4 ns input delay times it into every SE pin
+# and clock gate test enable at 10 ns, and the paths that it selects, shift (1) and
+# capture (0), are both timed at 10 ns.
 set core_inputs [get_ports {rx_axis_tdata[*] rx_axis_tkeep[*] rx_axis_tlast rx_axis_tuser rx_axis_tvalid tx_axis_tready
     tod_time[*] scan_en}]
 set core_outputs [get_ports {tx_axis_tdata[*] tx_axis_tkeep[*] tx_axis_tlast tx_axis_tvalid rx_axis_tready}]

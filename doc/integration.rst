@@ -259,9 +259,10 @@ and 9 to 13 hold 721 (``core_clk``), and chains 14 and 15 hold 540 each
 chain of it with no wrong or unknown bit. The frozen block (route-w3-7 to
 route-w3-10) has 713 and 714; eco-layout-7 had 715 on chain 5, which failed
 the script's share rule. The ``ctl_clk`` flops have
-separate chains, so no chain mixes clocks. In shift mode ``scan_en`` is 1
-and both clocks run at 10 ns in phase, with 4 ns allowed at all ports. In
-functional mode ``scan_en`` must be held at 0. The chain order follows
+separate chains, so no chain mixes clocks. In shift mode both clocks run at
+10 ns in phase, with 4 ns allowed at all ports, ``scan_en`` included, and
+``scan_en`` may change between any two edges. In functional mode ``scan_en``
+must be held at 0. The chain order follows
 placement and, inside each chain, the clock tree's leaves (latest first, after
 a first flop near the clock's mean); it is read from the hand-off netlist.
 

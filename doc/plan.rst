@@ -798,7 +798,10 @@ with its extracted parasitics.
      - ``scan_en`` held at 0 by case analysis, ``core_clk`` 941 ps,
        ``ctl_clk`` 1,882 ps
    * - ``shift``
-     - ``scan_en`` at 1, both clocks 10 ns and in phase, all ports 4 ns
+     - Both clocks 10 ns and in phase, all ports 4 ns. ``scan_en`` is a
+       port like the others, timed into every SE pin and clock gate test
+       enable, so shift (``scan_en`` 1) and capture (0) paths are both timed
+       at 10 ns
 
 All flops are scan flops (the flow swaps them after floorplan). Chains are
 stitched by placement after global placement, 16 chains of at most 1,000
@@ -1138,7 +1141,9 @@ placement, repair and hold fixing also see the shift paths. There
 within one ``core_clk`` cycle, which no test needs. We give its fan-out six
 ``core_clk`` (three ``ctl_clk``) cycles for setup, with hold kept at the
 launch edge. Sign-off never sees this exception, because its ``func`` mode
-holds ``scan_en`` at 0 and its ``shift`` mode times it at 10 ns.
+holds ``scan_en`` at 0, and its ``shift`` mode times the paths from the
+``scan_en`` pin, with 4 ns of input delay, to every SE pin and clock gate test
+enable at 10 ns.
 
 SRAM views
 ----------
