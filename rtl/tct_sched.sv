@@ -1,8 +1,9 @@
 // Core side of the command handshake, the core settings and the frame scheduler.
 // A command is taken when cmd_req differs from the flop that saw the last one. Settings and stream
-// enables are done at once, unit commands are held on their valid until the unit's done, and cmd_ack
-// then toggles with the snapshot and error already stable. The scheduler keeps a round-robin pick
-// one search ahead, in two stages, and issues it when pacing, credits and the run bit allow.
+// enables are done at once. A unit command takes its own copy of the write flag, stream and data as
+// it starts and is held on its valid until the unit's done, and cmd_ack then toggles with the
+// snapshot and error already stable. The scheduler keeps a round-robin pick one search ahead, in
+// two stages, and issues it when pacing, credits and the run bit allow.
 module tct_sched #(
     // Credits stand for the generator's output-buffer slots, so this must equal its NSLOTS.
     parameter int NSLOTS = 5
@@ -83,6 +84,9 @@ module tct_sched #(
     logic        command_abandoned;
     logic        command_start;
     logic        unit_opcode;
+    logic        template_opcode;
+    logic        transmit_opcode;
+    logic        receive_opcode;
     logic        local_start;
     logic        unit_done;
     logic        record_done;
@@ -109,9 +113,12 @@ module tct_sched #(
     assign stage_word = cmd_stage[511:480];
 
     // command decode
-    assign command_active = tmpl_cmd_valid | txs_cmd_valid | rxs_cmd_valid;
-    assign command_start  = (cmd_req != req_seen) & ~command_active & ~ctl_reset;
-    assign unit_opcode    = cmd_opcode >= OP_TEMPLATE_WRITE && cmd_opcode <= OP_RXSTATE_READ;
+    assign command_active  = tmpl_cmd_valid | txs_cmd_valid | rxs_cmd_valid;
+    assign command_start   = (cmd_req != req_seen) & ~command_active & ~ctl_reset;
+    assign unit_opcode     = cmd_opcode >= OP_TEMPLATE_WRITE && cmd_opcode <= OP_RXSTATE_READ;
+    assign template_opcode = cmd_opcode == OP_TEMPLATE_WRITE || cmd_opcode == OP_TEMPLATE_READ;
+    assign transmit_opcode = cmd_opcode == OP_TXSTATE_WRITE || cmd_opcode == OP_TXSTATE_READ;
+    assign receive_opcode  = cmd_opcode == OP_RXSTATE_WRITE || cmd_opcode == OP_RXSTATE_READ;
     assign local_start    = command_start & ~unit_opcode;
     assign unit_done      = (tmpl_cmd_valid & tmpl_cmd_done) | (txs_cmd_valid & txs_cmd_done)
                             | (rxs_cmd_valid & rxs_cmd_done);
@@ -178,9 +185,9 @@ module tct_sched #(
             txs_cmd_valid  <= 1'b0;
             rxs_cmd_valid  <= 1'b0;
         end else if (command_start) begin
-            tmpl_cmd_valid <= cmd_opcode == OP_TEMPLATE_WRITE || cmd_opcode == OP_TEMPLATE_READ;
-            txs_cmd_valid  <= cmd_opcode == OP_TXSTATE_WRITE || cmd_opcode == OP_TXSTATE_READ;
-            rxs_cmd_valid  <= cmd_opcode == OP_RXSTATE_WRITE || cmd_opcode == OP_RXSTATE_READ;
+            tmpl_cmd_valid <= template_opcode;
+            txs_cmd_valid  <= transmit_opcode;
+            rxs_cmd_valid  <= receive_opcode;
         end else if (unit_done) begin
             tmpl_cmd_valid <= 1'b0;
             txs_cmd_valid  <= 1'b0;
@@ -189,13 +196,35 @@ module tct_sched #(
     end
 
     // unit command fields
-    assign unit_cmd_write  = cmd_opcode[0];
-    assign unit_cmd_stream = cmd_index;
+    // A ctl reset clears the opcode, index and STAGE while a unit command runs on, and software
+    // can then write STAGE again, so the units work from a copy taken as the command starts.
+    // The data is laid out for its unit here, which leaves no select in front of the SRAM
+    // inputs. It needs no reset, because the units read it only under their valid.
+    logic fields_clk;
 
-    assign unit_cmd_data[511:384] = cmd_stage[511:384];
-    assign unit_cmd_data[383:64]  = rxs_cmd_valid ? cmd_stage[511:192] : cmd_stage[383:64];
-    assign unit_cmd_data[63:0]    = txs_cmd_valid ? cmd_stage[511:448]
-                                  : rxs_cmd_valid ? cmd_stage[191:128] : cmd_stage[63:0];
+    tct_clock_gate u_fields_gate (
+        .clk         (clk),
+        .enable      (reset | command_start),
+        .test_enable (scan_en),
+        .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+        if (reset) begin
+            unit_cmd_write  <= 1'b0;
+            unit_cmd_stream <= '0;
+        end else begin
+            unit_cmd_write  <= cmd_opcode[0];
+            unit_cmd_stream <= cmd_index;
+        end
+    end
+
+    always_ff @(posedge fields_clk) begin
+        unit_cmd_data[511:384] <= cmd_stage[511:384];
+        unit_cmd_data[383:64]  <= receive_opcode ? cmd_stage[511:192] : cmd_stage[383:64];
+        unit_cmd_data[63:0]    <= transmit_opcode ? cmd_stage[511:448]
+                                : receive_opcode ? cmd_stage[191:128] : cmd_stage[63:0];
+    end
 
     // snapshot
     assign reads_back       = ~cmd_opcode[0] & (cmd_opcode != 4'd0) & (cmd_opcode <= OP_SETTING_READ);
