@@ -113,8 +113,10 @@ module tct_sched #(
     assign stage_word = cmd_stage[511:480];
 
     // command decode
+    // No command starts while an RXSTATE_READ waits a cycle for its record. The finish of a
+    // command that a ctl reset has cut then never shares a cycle with the finish of a new one.
     assign command_active  = tmpl_cmd_valid | txs_cmd_valid | rxs_cmd_valid;
-    assign command_start   = (cmd_req != req_seen) & ~command_active & ~ctl_reset;
+    assign command_start   = (cmd_req != req_seen) & ~command_active & ~record_ready & ~ctl_reset;
     assign unit_opcode     = cmd_opcode >= OP_TEMPLATE_WRITE && cmd_opcode <= OP_RXSTATE_READ;
     assign template_opcode = cmd_opcode == OP_TEMPLATE_WRITE || cmd_opcode == OP_TEMPLATE_READ;
     assign transmit_opcode = cmd_opcode == OP_TXSTATE_WRITE || cmd_opcode == OP_TXSTATE_READ;
