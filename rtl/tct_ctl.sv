@@ -125,6 +125,8 @@ module tct_ctl #(
         end
     end
 
+    // The ready is decided a ctl cycle ahead, so a COMMAND write can be taken in the ctl cycle in
+    // which the core reset arrives. It ends with SLVERR as a command cut by that reset.
     always_ff @(posedge clk) begin
         if (reset) begin
             command_busy  <= 1'b0;
@@ -137,7 +139,9 @@ module tct_ctl #(
         end else if (command_done) begin
             command_busy  <= 1'b0;
             command_error <= cmd_error;
-        end else if (write_fire && write_to_command && !core_reset) begin
+        end else if (write_fire && write_to_command && core_reset) begin
+            command_error <= 1'b1;
+        end else if (write_fire && write_to_command) begin
             command_busy <= 1'b1;
             cmd_opcode   <= s_axil_wdata[3:0];
             cmd_index    <= s_axil_wdata[15:8];
