@@ -74,6 +74,7 @@ module tct_table #(
     logic [WAYS-1:0]   candidate;
     logic [WAYS-1:0]   aged_way;
     logic [WAYS-1:0]   digest_equal;
+    logic [WAYS-1:0]   full_match;
     logic [WAYS-1:0]   hit_way;
     logic [WAYS-1:0]   decision_clear;
 
@@ -375,7 +376,25 @@ module tct_table #(
     end
 
     // decision
-    assign hit_way        = candidate & -candidate;
+    // The lowest way whose key and digest match is cleared, or else the lowest way with the
+    // key. Each way's pick is written out flat, because a select between the two sets ahead
+    // of a priority pick puts more levels in front of the valid clears.
+    assign full_match = candidate & digest_equal;
+
+    for (genvar way = 0; way < WAYS; way++) begin : g_pick
+        localparam logic [WAYS-1:0] BELOW = (WAYS'(1) << way) - WAYS'(1);
+        localparam logic [WAYS-1:0] ABOVE = ~BELOW & ~(WAYS'(1) << way);
+
+        logic full_below;
+        logic key_below;
+        logic full_above;
+
+        assign full_below   = |(full_match & BELOW);
+        assign key_below    = |(candidate & BELOW);
+        assign full_above   = |(full_match & ABOVE);
+        assign hit_way[way] = full_match[way] & ~full_below | candidate[way] & ~key_below & ~full_above;
+    end
+
     assign decision_clear = hit_way | aged_way;
 
     always_ff @(posedge clk) begin
@@ -387,7 +406,7 @@ module tct_table #(
         end else begin
             result_valid <= decide_lookup;
             result_hit   <= |candidate;
-            result_match <= |(hit_way & digest_equal);
+            result_match <= |full_match;
             lost_valid   <= aged_way;
         end
     end
@@ -401,6 +420,10 @@ module tct_table #(
 
     insert_wait: assert property (@(posedge clk) disable iff (reset)
         $past(reset) || !$past(insert_pending && !insert_serve) || insert_serve);
+
+    lookup_pick: assert property (@(posedge clk) disable iff (reset)
+        (hit_way & (hit_way - 1'b1)) == '0 && (|hit_way) == (|candidate)
+        && (!(|full_match) || (hit_way & full_match) != '0));
 
     // A reset in the last three cycles may have cut a lookup short.
     result_latency: assert property (@(posedge clk) disable iff (reset)
