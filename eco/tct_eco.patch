@@ -202,7 +202,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
      logic [WAYS-1:0]   candidate;
      logic [WAYS-1:0]   aged_way;
      logic [WAYS-1:0]   digest_equal;
-@@ -182,6 +187,23 @@
+@@ -183,6 +188,23 @@
          end
      end
  
@@ -226,7 +226,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
      // ways
      for (genvar way = 0; way < WAYS; way++) begin : g_way
          logic [255:0] valid;
-@@ -195,7 +217,7 @@
+@@ -196,7 +218,7 @@
          logic [7:0]   clear_slot;
          logic [23:0]  insert_time;
          logic [1:0]   key_equal;
@@ -235,7 +235,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
          logic [2:0]   time_above_now;
          logic [2:1]   time_at_now;
          logic [2:0]   time_below_limit;
-@@ -205,7 +227,9 @@
+@@ -206,7 +228,9 @@
          logic         outside_present;
          logic         inside_present;
          logic [1:0]   decide_key_equal;
@@ -246,7 +246,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
          logic [2:0]   decide_above_now;
          logic [2:1]   decide_at_now;
          logic [2:0]   decide_below_limit;
-@@ -257,8 +281,11 @@
+@@ -258,8 +282,11 @@
          // combined in the decision cycle.
          assign key_equal[1]         = read_entry[127:108] == {compare_stream, compare_sequence[31:20]};
          assign key_equal[0]         = read_entry[107:88] == compare_sequence[19:0];
@@ -260,7 +260,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
  
          // time compares by byte
          assign insert_time = read_entry[55:32];
-@@ -294,6 +321,7 @@
+@@ -295,6 +322,7 @@
          always_ff @(posedge decide_clk) begin
              decide_key_equal    <= key_equal;
              decide_digest_equal <= digest_part_equal;
@@ -268,7 +268,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
              decide_above_now    <= time_above_now;
              decide_at_now       <= time_at_now;
              decide_below_limit  <= time_below_limit;
-@@ -309,7 +337,16 @@
+@@ -310,7 +338,16 @@
          assign expired      = outside_present & (after_now | before_limit) | inside_present & after_now & before_limit;
  
          assign candidate[way]    = lookup_present & (&decide_key_equal);
@@ -286,7 +286,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
          assign aged_way[way]     = expired;
  
          // slot decoders
-@@ -348,7 +385,8 @@
+@@ -349,7 +386,8 @@
      );
  
      always_ff @(posedge decide_clk) begin
