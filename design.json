@@ -68,12 +68,12 @@
       "+test=errors +seed=4",
       "+test=faults +seed=5",
       "+test=aging +seed=6",
-      "+test=sequence +seed=7",
+      "+test=sequence,repeated_key +seed=7",
       "+test=pressure +seed=8",
       "+test=jumbo +seed=9",
-      "+test=axil +seed=10",
-      "+test=core_reset,ctl_reset +seed=11",
-      "+test=rxstate_starve +seed=12"
+      "+test=axil,core_reset_command +seed=10",
+      "+test=core_reset,ctl_reset,ctl_reset_read +seed=11",
+      "+test=rxstate_starve,ctl_reset_write +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
