@@ -48,23 +48,24 @@ diff -ruN a/model/tct_model_pkg.sv b/model/tct_model_pkg.sv
          result.mac_error = tuser;
  
          // checksum verdict
-@@ -542,14 +559,14 @@
+@@ -541,14 +558,14 @@
+             return -1;
          endfunction
  
-         // Lowest way with the key; the entry is removed
+-        // Lowest way whose key and digest match, else the lowest way with the key; the entry is removed
 -        function int lookup(bit [7:0] stream, bit [31:0] sequence_number, bit [31:0] digest_value, output bit match);
++        // Lowest way that matches under its entry's policy, else the lowest way with the key; the entry is removed
 +        function int lookup(bit [7:0] stream, bit [31:0] sequence_number, bit [415:0] record, output bit match);
+             int chosen = -1;
              match = 1'b0;
-             for (int w = 0; w < ways; w++) begin
+             for (int w = 0; w < ways && !match; w++) begin
                  bit [7:0] slot = hash(stream, sequence_number, w);
                  if (valid[w][slot] && entry[w][slot][127:88] == {stream, sequence_number}) begin
-                     valid[w][slot] = 1'b0;
-                     changed[w][slot] = now;
 -                    match = entry[w][slot][87:56] == digest_value;
 +                    match = policy_match(entry[w][slot][87:56], entry[w][slot][1:0], record);
-                     return w;
+                     if (chosen < 0 || match)
+                         chosen = w;
                  end
-             end
 diff -ruN a/rtl/tct.sv b/rtl/tct.sv
 --- a/rtl/tct.sv
 +++ b/rtl/tct.sv
@@ -299,7 +300,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
 diff -ruN a/tb/tct_tb.sv b/tb/tct_tb.sv
 --- a/tb/tct_tb.sv
 +++ b/tb/tct_tb.sv
-@@ -1078,9 +1078,15 @@
+@@ -1098,9 +1098,15 @@
              case (faults[i + 2])
                  FAULT_DUPLICATE: expected_duplicate++;
                  FAULT_REORDER: expected_reordered++;
@@ -317,7 +318,7 @@ diff -ruN a/tb/tct_tb.sv b/tb/tct_tb.sv
                  FAULT_UDP_CHECKSUM, FAULT_HEADER_CHECKSUM, FAULT_HEADER_AND_CHECKSUM:
                      expected_checksum++;
                  default: ;
-@@ -1115,8 +1121,238 @@
+@@ -1135,8 +1141,238 @@
                                 expected_checksum));
          end
          final_checks(plan, "faults");
