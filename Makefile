@@ -415,15 +415,26 @@ eco-scan-shift:
 eco-hold-count:
 	$(MAKE) hold-count HOLD_DB=$(ECO_RESULTS)/6_final.odb
 
-# the ECO's cells against 2% of the frozen design's, and a change that must fail it
+# the ECO's changed instances against 2% of the frozen design's, and the cases that check
+# the count: each bad case fails on one kind of change, and the split case (a buffer that
+# takes one load, a renamed net) must pass
+ECO_COUNT_BAD = eco_count_bad eco_count_removed eco_count_resized eco_count_moved eco_count_reconnected \
+	eco_count_syntax
+
 eco-count:
 	python3 scripts/eco_count.py --frozen $(dir $(FROZEN_DB))6_final.def --eco $(ECO_RESULTS)/6_final.def \
+		--list $(ECO_WORK)/eco_changed.txt \
 		$(if $(wildcard $(ECO_WORK)/signoff/report.json),--report $(ECO_WORK)/signoff/report.json)
 
 eco-count-bad:
 	@mkdir -p $(CI_WORK)
-	@if python3 scripts/eco_count.py --frozen tests/cases/eco_count_bad/frozen.def \
-		--eco tests/cases/eco_count_bad/eco.def > $(CI_WORK)/eco_count_bad.log 2>&1; then \
-		echo "eco_count passed 3 changed cells of 100"; exit 1; fi
-	@grep -q '3 in all: FAIL' $(CI_WORK)/eco_count_bad.log || { echo "eco_count did not report the sum"; exit 1; }
-	@echo "eco_count rejects 3 changed cells of 100"
+	@for case in $(ECO_COUNT_BAD) eco_count_split; do \
+		(cd tests/cases/$$case && python3 $(ROOT)/scripts/eco_count.py --frozen frozen.def --eco eco.def) \
+			> $(CI_WORK)/$$case.log 2>&1; \
+		status=$$?; \
+		if [ $$case = eco_count_split ]; then want=0; else want=1; fi; \
+		if [ $$status -ne $$want ]; then echo "eco_count: $$case exits $$status, not $$want"; cat $(CI_WORK)/$$case.log; exit 1; fi; \
+		grep -qxFf tests/cases/$$case/expected.txt $(CI_WORK)/$$case.log || \
+			{ echo "eco_count: $$case does not print '$$(cat tests/cases/$$case/expected.txt)'"; cat $(CI_WORK)/$$case.log; exit 1; }; \
+		echo "$$case: $$(cat tests/cases/$$case/expected.txt)"; \
+	done
