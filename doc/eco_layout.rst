@@ -265,9 +265,15 @@ ends at M7). Its goals bound the change.
      - 1,310
 
 The last bound is 2% of the 65,506 cells of route-w3-6's layout.
-``scripts/eco_count.py`` counts the same three figures from the DEFs of the
-frozen and the ECO layout, without fill, decap and tap cells, and fails
-when their sum passes 2% of the frozen count. It also checks sign-off's own
-figures when a sign-off report of the ECO exists. ``tests/cases/eco_count_bad``
-holds a change of 3 cells in 100, which must fail it, and ``make ci`` shows
-that it does.
+Sign-off has no figure for reconnected instances, so ``scripts/eco_count.py``
+counts every changed instance from the DEFs of the frozen and the ECO layout,
+without fill, decap and tap cells, and fails when the total passes 2% of the
+frozen count. An instance counts once when it is added, removed, resized,
+moved or reconnected. A pin is reconnected when its net has another name in
+the ECO, unless the whole net was only renamed, so a net that gains a tap or
+hands some loads to a new buffer changes only the pins that moved. The script
+also checks sign-off's four figures when a sign-off report of the ECO exists.
+The case ``tests/cases/eco_count_split`` (a buffer that takes one load, and a
+renamed net) must pass. Every other ``tests/cases/eco_count_*`` holds one kind
+of change, or a line that cannot be read, and must fail. ``make ci`` shows
+both.

@@ -23,9 +23,11 @@ start = "$work/results/asap7/tct/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
-# The patch may add, resize and remove together at most 2% of the frozen design's cells,
-# 1,310 of route-w3-6's 65,506. scripts/eco_count.py ('make eco-count') checks the sum
-# against the frozen database that the run itself built.
+# eco_cells bounds the cells added, resized and removed together at 2% of route-w3-6's
+# 65,506 cells (1,310). Sign-off has no figure for reconnected instances, so the project's
+# own count in scripts/eco_count.py ('make eco-count') compares the frozen and the ECO DEF
+# and holds every instance added, removed, resized, moved or reconnected to 2% of the
+# frozen design's instances.
 [[goal]]
 figure = "cells_added"
 max = 1100
