@@ -767,8 +767,12 @@ record zero. ``wstrb`` is not applied to COMMAND.
      - SLVERR
      - May or may not have taken effect, SNAP unchanged, STATUS.error set
 
-While the core is in reset, a COMMAND write is not accepted (``awready`` and
-``wready`` stay low) until the reset ends. A SNAP word changes only when a
+A COMMAND write is not accepted (``awready`` and ``wready`` stay low) in a
+``ctl_clk`` cycle whose first edge finds the core in reset. A core reset that
+begins at that edge or in the middle of the cycle can still meet a COMMAND
+write accepted at the end of the cycle. Such a write is a command in flight
+at a core reset, so it ends with SLVERR, has no effect and sets STATUS.error.
+A SNAP word changes only when a
 read command completes with OKAY, or at a ctl reset.
 
 Settings
@@ -900,6 +904,14 @@ Ordering
        aging decision ignores a way written by an insert after its read.
        An insert takes only a slot whose valid bit is clear. An entry aged
        out and then reached by a late lookup is a miss.
+   * - Lookup of a key with two valid entries (for example after a
+       TEMPLATE_WRITE and a TXSTATE_WRITE that rewinds the sequence while the
+       stream runs)
+     - The lookup removes an entry whose digest matches under that entry's
+       DF and Identification policy, the one in the lowest way if several
+       match. If none matches, it removes the entry in the lowest way and the
+       frame counts as a mismatch. The other entry stays for a later frame
+       of the key or ages out.
    * - Lookup of a key whose insert is in flight
      - Miss, unless the insert was written before the lookup's read. With
        real traffic this cannot happen, because a frame leaves only after

@@ -395,9 +395,16 @@ Commands and settings
 Software reaches the SRAMs and the core settings indirectly. A record is
 staged in ``STAGE0..15`` and committed by a write to ``COMMAND``, and a read
 command copies a record into ``SNAP0..15``. The ctl side holds opcode, index
-and staged data stable and toggles ``cmd_req``. ``tct_sched`` sees the toggle,
-runs the command through the owning unit and toggles ``cmd_ack`` with
-``cmd_snapshot`` and ``cmd_error`` held stable. The two clocks are
+and staged data stable and toggles ``cmd_req``. ``tct_sched`` sees the toggle
+and, as the command starts, registers its own copy of the write flag, stream
+and data (521 flops behind one clock gate), laid out for the owning unit. The
+unit works from that copy until its done, because a ctl reset clears the
+STAGE words and the opcode and index while a cut command runs on in the core.
+``tct_sched`` then toggles ``cmd_ack`` with ``cmd_snapshot`` and ``cmd_error``
+held stable. A ctl reset marks a command still running in the core as
+abandoned, and its finish then toggles no ``cmd_ack``. No command starts in
+the cycle in which an RXSTATE_READ finishes, so that finish is never shared
+with a new command's. The two clocks are
 synchronous, so these signals are ordinary timed paths. Commands take macro
 cycles that traffic leaves free and do not delay traffic.
 
@@ -587,8 +594,11 @@ reset acts only while its clock runs.
        reset. Traffic goes on and no core setting changes.
    * - Either
      - The command handshake flops of both domains clear, which keeps the
-       toggles in step. A command in flight at a core reset ends with SLVERR,
-       and a ``COMMAND`` write is not accepted while the core is in reset.
+       toggles in step. A command in flight at a core reset ends with SLVERR
+       and sets STATUS.error. A ``COMMAND`` write is not accepted in a
+       ``ctl_clk`` cycle whose first edge finds the core in reset. One accepted
+       as the core reset begins, in the middle of the cycle or at its first
+       edge, counts as in flight at the reset.
 
 Clocking and modes
 ==================
@@ -1679,8 +1689,10 @@ corner in ``func``.
        ``f`` registered once
      - +462.2 (``decide_digest_equal``)
    * - 5
-     - Hit, lowest way, clear, result registered
-     - Two selects, an AND and an OR before ``result_match``
+     - Hit (the lowest way whose key and digest match, else the lowest
+       with the key), clear, result registered
+     - Two selects, an AND and an OR a way before the pick, which drives
+       the valid clears and ``result_match``
      - +421.1 (``result_match``)
    * - 6
      - Result out
@@ -1694,7 +1706,9 @@ so each candidate is a plain compare and the flag path keeps its depth.
 The load of each digest bit of the macro output grows from one compare to
 four. If synthesis shares the XOR outputs to save area, 16 inverters come
 behind the macro data on half the bits. The decision adds two 2:1 selects,
-an AND and an OR in front of ``result_match``. The rest of the added logic starts from
+an AND and an OR a way in front of the way pick, so they lie on the path to
+the valid clears as well as on the one to ``result_match``, whose slack the
+table gives. The rest of the added logic starts from
 registers that settle early in cycles 3 and 4. All three margins are over
 400 ps, so the ECO is not expected to change the worst paths of the block,
 which lie in the statistics unit, the transmit port and the command
