@@ -247,8 +247,9 @@ Lookup
    key and ``lookup_digest`` in slices of 20 bits or less, and the slice
    flags and the way's valid flop (with the clear of that cycle forwarded)
    are registered at the end of cycle 4. In cycle 5 the flags are combined,
-   the hit is decided, the lowest hitting way is chosen, its valid flop is
-   cleared and the result is registered. The result is high in cycle 6 for
+   the hit is decided, a way is chosen (the lowest whose key and digest
+   match, else the lowest with the key), its valid flop is cleared and the
+   result is registered. The result is high in cycle 6 for
    one cycle. RTL assertions hold the result to exactly six cycles after the
    tag beat and three cycles after ``lookup_valid``.
 
