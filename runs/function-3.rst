@@ -77,10 +77,20 @@ all modules and 20 of 20 in control logic caught. The simulation of all
 twelve runs took 3.5 s, 0.6 s more than before the four tests.
 
 The survivor holds the statistics unit's command flag at 0. A record command
-can then be issued a second time in the cycle of its own done, when that
-cycle is free, with the same stream and the same record, and its second done
-comes when no record command is valid. We found no port at which this shows,
-and no test catches it. It stays listed here and in the README.
+is then issued a second time in the cycle of its own done (N + 2) when that
+cycle is free, and the copy's done comes at N + 4. On ``c7174f1`` the copy
+of a write took the data select of the next cycle and wrote a garbled
+record, which ``test=faults`` saw. On ``60a1f2b`` the copy rewrites the same
+record, and its done is ignored unless another receive-state command is
+valid by N + 4. That needs a command already waiting, which happens only
+after a ctl reset cut the write: in a scratch bench (not committed), an
+RXSTATE_WRITE of a losing stream, cut by a ctl reset and issued exactly as
+its stream's lost events ran out, was followed by a waiting RXSTATE_READ of
+another stream, which then returned the written stream's record. That bench
+hit the window at one offset of 44 (2 to 3 cycles wide, at the end of an
+aging sweep), too narrow for a test that later timing changes would keep.
+The survivor stays listed here and in the README until a test makes that
+window wide.
 
 The bench builds without Verilator's ``--assert``, so the RTL's concurrent
 assertions are not evaluated by any check. One build of the bench with
