@@ -721,3 +721,23 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - \-
      - \-
      - `eco-trial-3 <eco-trial-3.rst>`_
+   * - function-3
+     - bench: four directed tests for commands cut by resets and a repeated key, failing on c7174f1 and passing after the mends; CI on 60a1f2b; one new mutant survivor
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `function-3 <function-3.rst>`_
+   * - route-w3-14
+     - release attempt of 60a1f2b (mended RTL), frozen block to GDS; SIGNOFF FAIL on port skew (53.6 ps, 32 transmit port registers over 47.05 ps); check_targets fails on skew (102.1 ps) and SRAM input hold (+6.62 ps)
+     - +11.4
+     - 0.0
+     - 6,101
+     - +0.8
+     - 0 (global route)
+     - 0
+     - 10,453
+     - `route-w3-14 <route-w3-14.rst>`_

@@ -152,8 +152,7 @@ that later links leave without a load.
 ## Status
 
 Closed in this state: the specification with the cases of both plan reviews and of the ECO's
-review (`doc/design_review.rst`), the self-checking bench (12 runs, one of them two reset
-tests), constraints for both modes, the flow from RTL to GDS with the project's hooks, and the
+review (`doc/design_review.rst`), the self-checking bench (12 runs, four of them with two or three tests each), constraints for both modes, the flow from RTL to GDS with the project's hooks, and the
 sign-off of both levels in release run 1.0 (above). Since route-w3-6, far register groups more than 60 um from their
 leaf take the leaf buffer's input (trial grt-w3-2), which brought the last late port register
 inside its allowance, and the routed database gets a threshold swap for setup (19 cells to SLVT
@@ -251,8 +250,9 @@ frozen run's gates, checked by simulation against the new mapping (`make eco-syn
 check failing on an inverted gate), `make eco-layout` edits the patch into the frozen
 `6_final.odb` and routes it as the flow variant `eco` (`make eco-edit`, then `make eco-route`, which
 routes every signal net again from its global route and ends with `make eco-final`, renaming nets
-that share a cell's name before the final database and GDS), and `make signoff-eco` runs `signoff run signoff/tct_eco.toml --record` and `make eco-count`, which holds the cells added, resized and
-removed to 2% of the frozen design and is shown to reject a larger change in CI.
+that share a cell's name before the final database and GDS), and `make signoff-eco` runs `signoff run signoff/tct_eco.toml --record` and `make eco-count`, which compares the frozen and the ECO's DEF and holds every instance
+added, removed, resized, moved or reconnected to 2% of the frozen design's instances; CI shows
+it rejecting each kind of change alone (`tests/cases/eco_count_*`).
 
 | folder | contents |
 |---|---|
