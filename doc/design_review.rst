@@ -315,9 +315,10 @@ patched RTL, each of which fails that run (run eco-function-1).
      - The plan counts an instance as changed when it is removed,
        resized, reconnected or moved, and estimates about 1,000 instances
        (1.4%) against 1,472.
-     - Comparison of the frozen and ECO netlists and DEF files in the ECO
-       layout run
-     - open
+     - Comparison of the frozen and ECO DEF files in the ECO layout run
+       (``scripts/eco_count.py``): 794 changed instances against 1,350 in
+       eco-layout-12, 138 of them reconnected
+     - closed
    * - E4
      - The worked example listed ``K[13]`` for Identification 0x5A3C,
        whose bit 14 is set. The XOR of the listed terms is 0x58E3B796,

@@ -741,3 +741,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,453
      - `route-w3-14 <route-w3-14.rst>`_
+   * - eco-layout-12
+     - the ECO on route-w3-14's database, release attempt of 60a1f2b; SIGNOFF FAIL: equivalence (776 table registers differ), hold -2.7 ps fast on a frozen path, port skew 51.2 ps; 794 changed instances against 1,350
+     - +16.0
+     - 0.0
+     - \-
+     - -2.7
+     - \-
+     - 0
+     - \-
+     - `eco-layout-12 <eco-layout-12.rst>`_

@@ -15,10 +15,10 @@ block's layout is runs/route-w3-7-routed.png, which route-w3-8 to route-w3-10 re
 
 ## Release 1.0
 
-**Release 1.0 is commit `3e92d9c`.** Release run 1.0 is one `make signoff` at that commit, in a
-clean worktree from an empty build folder, 8 threads, without a stop (runs/route-w3-10.rst,
-runs/eco-layout-9.rst). It rebuilt both levels to GDS, ran `signoff run --record` on each and
-the own checks, and took 4 h 16 min. In it:
+**Release 1.0 is commit `3e92d9c`, and it is still the current release.** Release run 1.0 is one
+`make signoff` at that commit, in a clean worktree from an empty build folder, 8 threads, without
+a stop (runs/route-w3-10.rst, runs/eco-layout-9.rst). It rebuilt both levels to GDS, ran
+`signoff run --record` on each and the own checks, and took 4 h 16 min. In it:
 
 - the frozen block `tct` (route-w3-10): **SIGNOFF PASS**, 28 checks passed;
 - the DF and Identification ECO `tct_eco` (eco-layout-9), the design that goes to silicon:
@@ -28,67 +28,69 @@ the own checks, and took 4 h 16 min. In it:
 
 Sign-off's limits are met on both levels. **The design is not signed off against the whole plan,
 though**: the own check `check_targets` fails on three targets of the plan that sign-off does not
-judge, and they stay open in `signoff/pending` and under Open below, with their best figures and
-causes. They are the core_clk insertion delay at the slow corner (400 ps) in both levels, and
-the core_clk skew at the slow corner (100 ps) in the ECO. Fast-corner hold in the ECO is met
-with 0.02 ps of margin (see Open).
+judge (the core_clk insertion delay at the slow corner in both levels, and the core_clk skew at
+the slow corner in the ECO), and fast-corner hold in the ECO is met with 0.02 ps of margin.
 
-**Release 1.0 is still the current release.** The flow on main has a new clock tree stage
-(below). Its routed trial route-w3-13, on release 1.0's placement, passes sign-off (SIGNOFF PASS
-tct, 29 passed) and every target of the plan that `check_targets` measures, but it is a trial of
-the frozen block alone: no release run has used the flow, and the ECO has not been laid into its
-tree and routed, so release 1.1 is not named. Release 1.0 builds from its own commit.
+**Release 1.0 has four faults at its ports**, found after it and mended on main
+(runs/function-3.rst). Integrators of release 1.0 should know them:
 
-## Toward release 1.1
+- a ctl reset that cuts an RXSTATE_READ waiting in the statistics unit can leave the next
+  command without a B response, until another ctl reset with no command running in the core;
+- a ctl reset that cuts an RXSTATE_WRITE held back by traffic can write an all-zero record;
+- a COMMAND write accepted in the ctl cycle in which a core reset begins ends with SLVERR but
+  leaves STATUS.error clear;
+- with two valid entries of one key (a TEMPLATE_WRITE and a rewinding TXSTATE_WRITE while the
+  stream runs), a correctly translated frame can be judged against the other entry.
 
-Best figures so far, from trial route-w3-13 (the frozen block only, sign-off with its own
-`--out`, not a release run; runs/route-w3-13.rst):
+## Main since release 1.0
 
-| target | limit | release 1.0 (route-w3-10) | route-w3-12 | route-w3-13 |
-|---|---|---|---|---|
-| core_clk latest register, slow | 400 ps (plan) | 408.8 ps, missed | 370.0 ps | 373.3 ps |
-| core_clk skew, slow / fast | 100 / 75 ps (plan) | 97.6 / 73.1 ps | 86.2 / 63.1 ps | 88.2 / 67.2 ps |
-| SRAM input hold, fast | 13 ps (plan) | +0.11 ps, missed | +19.15 ps | +18.39 ps |
-| hold buffers (shift / SRAM / functional) | fewer than 5,347 | 5,347 (799 / 3,173 / 1,375) | 4,940 (715 / 3,113 / 1,112) | 4,957 (699 / 3,139 / 1,119) |
-| setup, slow | 0 ps | +11.9 ps | +10.5 ps | +11.4 ps |
-| hold, fast | 0 ps | +0.1 ps | +2.0 ps | +3.8 ps |
-| port registers from the mean, slow | 47.05 ps | 45.3 ps | **64.0 ps, 1 of 876 over: SIGNOFF FAIL** | 36.0 ps, none over: **SIGNOFF PASS** |
-| SLVT share | 25% | 5.0% | 7.8% | 7.8% |
+Main (the RTL and flow of `60a1f2b`, with documents and records after it) differs from release
+1.0 in these ways:
 
-- **The tree.** Its buffers and clock gates are SLVT (trial grt-w3-8: the latest register at
-  global route from 455.0 to 401.0 ps, for some 20 uW more leakage), and after the port balance
-  the flow buffers long feeds and far registers again, puts repeaters on the feeds that the far
-  registers' step stretches, feeds late SRAM clocks again (one SRAM a net, no register made
-  later) and gives early registers inside the tree leaves of their own (grt-w3-9 to grt-w3-14).
-  The balance delay buffers are SLVT too. `doc/plan.rst` (Clock tree sizes) gives the reasons and
-  what each rule reads.
-- **Scan chain heads.** The first flop of each scan chain is a port register of the shift mode.
-  The scan order had put the latest leaf there, and route-w3-12 missed sign-off on chain 4's
-  first flop (`u_gen.result_slot[2]`, 64.0 ps after the mean); the flop nearest the clock's mean
-  now goes first (grt-w3-13).
-- **Port offsets are judged at global route.** The placement estimate read that miss at 45.9 ps,
-  the global-route estimate at 59.9 ps; in route-w3-13 the global route read the worst port
-  register at 36.2 ps and sign-off at 36.0 ps. A rule that chose direct repeater feeds on the
-  placement estimate made the north-west port registers later once globally routed (grt-w3-15)
-  and was not taken.
-- **SRAM input hold.** The repair after global routing gives the SRAM clock pins 21 ps of hold
-  uncertainty and keeps the constraints' 28 ps of setup uncertainty there. Trial route-w3-11 lacked
-  the second: an uncertainty set on a pin replaces the clock's for both checks, and sign-off found
-  -4.9 ps of setup at a `u_stats` SRAM input that the flow had read at +12.4 ps.
-- **What is left.** One clean `make signoff` of the flow on main at 8 threads, which lays the ECO
-  into the new tree and routes it (no ECO layout on the SLVT tree has been routed; eco-trial-3
-  took the edit into route-w3-13's database to global route only, where the latest register,
-  skew and port registers stayed as the frozen tree's), then `signoff run --release` on both levels, views and
-  `doc/integration.rst` latencies. A release run of `2aea62f` was started and stopped in its tree
-  stage once grt-w3-13 showed the north-west port registers 52.5 ps from the mean.
-- **The ECO's layout repeats** (done, 07139c1): two ECO layouts from one commit, from this checkout
-  and from a fresh clone, gave byte-equal netlists and DEF, equal SPEF but its date, and equal
-  layouts (runs/eco-repeat-1.rst, runs/eco-layout-10.rst, runs/eco-layout-11.rst).
-- **Hold buffers by class.** `scripts/hold_count.tcl` counts them in the own checks of both
-  levels. The plan's Hold buffers section gives the causes.
+- **RTL.** The core keeps its own copy of a unit command's write flag, stream and data from the
+  cycle the command starts (521 flops behind one clock gate in `tct_sched`), and no command
+  starts in the cycle in which an RXSTATE_READ finishes. A COMMAND write accepted as the core
+  reset arrives sets STATUS.error. The lookup clears the lowest way whose key and digest match,
+  else the lowest with the key, in the frozen RTL and in the ECO's patch. Each mend has a
+  directed test in the bench that failed before it (`test=ctl_reset_read`,
+  `test=ctl_reset_write`, `test=core_reset_command`, `test=repeated_key`, runs/function-3.rst).
+- **Shift mode times `scan_en`.** `constraints/tct_shift.sdc` no longer holds `scan_en` by case
+  analysis, so its 4 ns input delay times it into every SE pin and clock gate test enable at
+  10 ns, and the capture paths are timed at 10 ns too. In release 1.0 no sign-off mode timed
+  a path from `scan_en`.
+- **The ECO's count.** `scripts/eco_count.py` counts every instance added, removed, resized,
+  moved or reconnected (any pin on another net) against 2% of the frozen design's instances.
+  Release 1.0's figure of 672 against 1,312 counted added, resized and removed cells only.
+- **Clock tree stage.** SLVT tree buffers and gates, long feeds buffered again after the port
+  balance, SRAM clocks fed again, and each scan chain's first flop near its clock's mean
+  (doc/plan.rst, Clock tree sizes; trials grt-w3-8 to grt-w3-15, route-w3-11 to route-w3-13).
 
-So the three clock rows and the two SRAM input rows stay in `signoff/pending`, with these
-figures.
+**Release attempt of `60a1f2b`**: one `make signoff NUM_CORES=8` in a clean clone from an empty
+build folder, with `--record` on both levels; it reached the ECO's sign-off after 4 h 37 min.
+
+| item | limit | route-w3-14 (frozen) | eco-layout-12 (ECO) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | **FAIL** on clocks, 27 passed | **FAIL** on equiv, rtl, slack and clocks, 25 passed |
+| setup, slow / typical / fast | 0 ps | +11.4 / +135.8 / +177.7 ps | +16.0 ps slow |
+| hold, fast | 0 ps | +0.8 ps | **-2.7 ps** (2 endpoints, a frozen path) |
+| shift mode, `scan_en` timed | 0 ps | setup +4.62 ns from `scan_en`, hold +0.8 ps | hold -2.7 ps (the same path) |
+| port registers from the mean, slow | 47.05 ps | **53.6 ps**, 32 over | **51.2 ps**, 20 over |
+| equivalence with synthesis and RTL | pass | pass | **776 and 793 registers differ** (the table's valid and presence flags) |
+| core_clk latest register and skew, slow (plan) | 400 ps, 100 ps | 391.9 ps, **102.1 ps** | not read |
+| SRAM input hold, fast (plan) | 13 ps | **+6.62 ps** (estimate) | not read |
+| instances added or changed | under 2% | - | 794 of 1,350 (643 added, 12 removed, 1 resized, 138 reconnected) |
+| hold buffers (shift / SRAM / functional) | - | 6,101 (697 / 2,968 / 2,436) | - |
+| IR drop, DRC, LVS | 3%, stock classes | 2.84%, pass, pass | pass, pass, pass |
+
+**Release 1.1 is not named**, because both levels fail sign-off. The ECO's layout is not
+equivalent to its RTL on the table's registers, whose next state the new way pick feeds, and the
+cause was not traced (runs/eco-layout-12.rst). Both levels fail on port skew. The 31
+transmit port registers `u_gen.tx_axis_tkeep[*]` at the north-west corner share a leaf that
+the port balance lifted to a branch of the tree, and their feed from there passes three long
+repeaters: they come 53.6 ps after the core_clk mean at the slow corner, against 47.05 ps
+allowed (runs/route-w3-14.rst). The whole tree also came about 30 ps later than in the trials
+on release 1.0's placement, with three of the builder's delay buffers ahead of the register
+tree. Fixing those is the next work, and release 1.0 builds from its own commit until then.
 
 ## Targets and results
 
@@ -138,7 +140,7 @@ that later links leave without a load.
 | port registers from the clock mean | 47.05 ps | 46.0 ps slow, 39.2 ps typical, 42.4 ps fast, all 875 within |
 | clock slew at register pins | 60 ps, typical | 47.5 ps |
 | signal slew and load | 320 ps, 23.04 fF | 309.2 ps slow; 17.2 fF |
-| cells added, resized, removed | at most 2% of the frozen design | 660, 1 and 11: 672 against 1,312 (own count the same) |
+| instances added or changed | under 2% of the frozen design | 660 added, 1 resized and 11 removed: 672 against 1,312; reconnected instances were not counted then (the own count counts them since `60a1f2b`) |
 | cells | - | 60,091 after synthesis; 11,167 flops |
 | frozen ports, pins and order, outline, supply layers | unchanged | 0 changes each (frozen check passes) |
 | power on the workload | - | 119.7 mW at the typical corner (estimate, as above) |
@@ -162,43 +164,31 @@ copy of the database, because extraction inside the routing session once dropped
 
 Open:
 
-- The core_clk insertion delay target of the plan (400 ps at the slow corner) is missed by
-  8.8 ps at the latest register (408.8 ps; 64 registers above 400 ps). A trace of route-w3-8's
-  routed database found two causes: registers below the clock gates of `u_rx.frame_clk` and
-  `u_gen.sum_clk`, whose delay is balanced on the fast corner's mean, and the way-2 valid
-  registers below a tree buffer whose net also drives port leaves up to 200 um away and three
-  SRAM clock feeds (runs/route-w3-8.rst). What-ifs on that database (`scripts/latency_whatif.tcl`)
-  that bypass the gates' delay buffers, size the branch buffer up or do both still leave 405.6 ps;
-  sizing the late leaves and their drivers up to BUFx16f reaches 400.1 ps there, but the same rule
-  in the tree stage (trial grt-w3-3) chose other cells on placement parasitics and made the fast
-  skew 108.4 ps, with a port register 80.8 ps after the mean (runs/grt-w3-3.rst). The target needs
-  a tree in which the far port leaves of that branch take a buffer of their own near the branch
-  point. The frozen block's figure is that of route-w3-7 to route-w3-10 alike. The SLVT tree of
-  the flow on main meets the target in trials route-w3-11 (361.0 ps) and route-w3-12 (370.0 ps),
-  which are not releases (see Toward release 1.1).
-- Hold at the fast corner is met with 0.02 ps of margin in the ECO's layout (eco-layout-9) and
-  0.1 ps in the frozen block, on a frozen `u_stats` register into an SRAM write-data input. The
-  plan's SRAM input margin of 13 ps is missed on both levels (pending rows). The flow's own
-  post-route estimate read -4.5 ps there because it timed the fast corner without the extracted
-  wires (now fixed), and the repair after global routing, which set the margin, lost 15 ps to
-  the routed wires. ORFS's final report reads its SPEF the same way, so its fast-corner hold
-  figure (-4.6 ps in eco-layout-10) understates hold too. The flow on main gives the SRAM clock
-  pins the margin in that repair, and trial route-w3-12 read +19.15 ps.
-- The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,464 markers
-  (44,216 in the ECO's layout) in rules that stock blocks also break were not judged.
-- The ECO's layout misses the plan's core_clk skew (104.8 ps against 100 ps) and insertion delay
-  (417.7 ps against 400 ps) at the slow corner (eco-layout-9; eco-layout-8: 105.5 and 418.0 ps).
-  In eco-layout-8's routed database the latest register, `u_rx.header_sum[9]`, was a frozen one
-  below the `u_rx.frame_clk` gate (not traced on eco-layout-9). A trace of eco-layout-7 found the frozen block's latest registers 8.6 ps later: the ECO's own leaf
-  buffers for its `u_rx` flops hang on the net above the `u_rx.frame_clk` leaf buffers, whose
-  root buffer then drives 12 loads and 26.2 fF instead of 8 and 16.9 fF. A what-if on
-  eco-layout-8's routed database (`scripts/latency_whatif.tcl`) that sized that root buffer from
-  BUFx12 to BUFx24 made the latest register later (419.5 ps), since the gate's ICGx1 then drives
-  the larger input. Feeding the ECO's leaf buffers from a twin of their feed's driver
-  (eco-layout-10) left 417.5 ps, since below the gate the twin is not used.
-- Sign-off's `rtl` check rests on 20,000 random cycles for 141 of 35,197 compare points
-  (`u_expect.insert_entry[56]` and on, CRC-32 trees), as its note says; `equiv` proves the final
-  netlist against synthesis in full.
+- **Port skew in main's frozen block** (sign-off item, pending): 53.6 ps against 47.05 ps at
+  the north-west transmit port registers in route-w3-14, and the plan's core_clk skew (102.1
+  against 100 ps) with them. Cause and the what-if that was tried are in runs/route-w3-14.rst.
+- **SRAM input hold margin** of the plan (13 ps at the fast corner): +6.62 ps in route-w3-14 and
+  +0.11 ps in release 1.0 (+0.02 ps in its ECO). The repair after global routing sets the
+  margin, and the routed wires take part of it. Trial route-w3-13 kept +18.39 ps on release
+  1.0's placement. These figures rest on the typical-only SRAM views and are estimates.
+- **Release 1.0's own misses**: the core_clk insertion delay (408.8 ps against 400 ps, which
+  main meets with 391.9 ps in route-w3-14), and in its ECO the core_clk skew (104.8 ps) and
+  insertion delay (417.7 ps). runs/route-w3-8.rst and runs/eco-layout-9.rst trace them.
+- **The ECO of main is not equivalent to its RTL** (eco-layout-12): 776 registers of the table
+  differ from the patched synthesis, and the fast-corner hold misses by 2.7 ps on a frozen path.
+  Its count of changed instances, 794 against 1,350, is within the 2% limit.
+- **A mutant survivor**: `u_stats.command_busy` stuck at 0 shows at a port only when an
+  RXSTATE_WRITE cut by a ctl reset issues exactly as its stream's lost events run out and
+  another receive-state command is already waiting; a scratch bench hit that window once in 44
+  tries, and no committed test catches it (runs/function-3.rst).
+- **RTL assertions are not evaluated by any check.** The bench is built without Verilator's
+  `--assert`, so the 21 concurrent assertions of the RTL are compiled out. One build with
+  `--assert` on `60a1f2b`, outside `make`, passed all twelve runs.
+- The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,513 markers
+  in route-w3-14 (44,464 in release 1.0) in rules that stock blocks also break were not judged.
+- Sign-off's `rtl` check rests on 20,000 random cycles for 139 of 36,760 compare points in
+  route-w3-14 (`u_expect.insert_entry[56]` and on, CRC-32 trees), as its note says; `equiv`
+  proves the final netlist against synthesis in full.
 
 ## Using the repository
 
