@@ -62,6 +62,26 @@ miss is the frozen path that was the worst in route-w3-14 (+0.8 ps there),
 made 3.5 ps worse by the ECO. The port skew miss has the frozen block's
 cause (runs/route-w3-14.rst).
 
-The ECO's reset check on the patched copy passed. Its ``check_targets``,
-scan shift and hold count ran after the sign-off in the same make, and
-their results are not in this record.
+The own checks that followed in the same make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - reset check on the patched copy
+     - RESET XCHECK PASS, both bad inputs rejected
+   * - synthesis reuse check (``make eco-synth-bad``)
+     - **failed to reject its bad input**: ``eco_reuse passed an inverted
+       frozen gate``. The check that should stop the reuse of a frozen gate
+       whose logic changed let the bad case through, which fits the
+       equivalence failure above; not traced further
+   * - ``check_targets`` on the ECO
+     - fails core_clk skew 100.5 ps (100) and SRAM input hold +6.00 ps
+       (13, 37 inputs below) at u_stats.g_macro[1] ``wd_in[93]``; latest
+       register 391.0 ps (400), mean 339.8 ps, fast skew 69.8 ps, ctl_clk
+       51.6 / 39.2 ps
+   * - scan shift on the ECO
+     - SCAN SHIFT PASS
+   * - hold buffers
+     - 6,110 (705 / 2,969 / 2,436), 68,141 placed cells

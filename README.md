@@ -76,10 +76,10 @@ build folder, with `--record` on both levels; it reached the ECO's sign-off afte
 | shift mode, `scan_en` timed | 0 ps | setup +4.62 ns from `scan_en`, hold +0.8 ps | hold -2.7 ps (the same path) |
 | port registers from the mean, slow | 47.05 ps | **53.6 ps**, 32 over | **51.2 ps**, 20 over |
 | equivalence with synthesis and RTL | pass | pass | **776 and 793 registers differ** (the table's valid and presence flags) |
-| core_clk latest register and skew, slow (plan) | 400 ps, 100 ps | 391.9 ps, **102.1 ps** | not read |
-| SRAM input hold, fast (plan) | 13 ps | **+6.62 ps** (estimate) | not read |
+| core_clk latest register and skew, slow (plan) | 400 ps, 100 ps | 391.9 ps, **102.1 ps** | 391.0 ps, **100.5 ps** |
+| SRAM input hold, fast (plan) | 13 ps | **+6.62 ps** (estimate) | **+6.00 ps** (estimate) |
 | instances added or changed | under 2% | - | 794 of 1,350 (643 added, 12 removed, 1 resized, 138 reconnected) |
-| hold buffers (shift / SRAM / functional) | - | 6,101 (697 / 2,968 / 2,436) | - |
+| hold buffers (shift / SRAM / functional) | - | 6,101 (697 / 2,968 / 2,436) | 6,110 (705 / 2,969 / 2,436) |
 | IR drop, DRC, LVS | 3%, stock classes | 2.84%, pass, pass | pass, pass, pass |
 
 **Release 1.1 is not named**, because both levels fail sign-off. The ECO's layout is not
@@ -176,7 +176,9 @@ Open:
   insertion delay (417.7 ps). runs/route-w3-8.rst and runs/eco-layout-9.rst trace them.
 - **The ECO of main is not equivalent to its RTL** (eco-layout-12): 776 registers of the table
   differ from the patched synthesis, and the fast-corner hold misses by 2.7 ps on a frozen path.
-  Its count of changed instances, 794 against 1,350, is within the 2% limit.
+  Its count of changed instances, 794 against 1,350, is within the 2% limit. In the same
+  make the synthesis reuse check let its bad input (an inverted frozen gate) through, which
+  fits the equivalence failure.
 - **A mutant survivor**: `u_stats.command_busy` stuck at 0 shows at a port only when an
   RXSTATE_WRITE cut by a ctl reset issues exactly as its stream's lost events run out and
   another receive-state command is already waiting; a scratch bench hit that window once in 44
