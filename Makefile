@@ -342,10 +342,12 @@ eco-synth:
 		--out $(ECO_SYNTH).new
 	mv $(ECO_SYNTH).new $(ECO_SYNTH)
 
-# a frozen netlist with one gate inverted, which the reuse must not hand on
+# a frozen netlist with the gate that drives u_expect.digest[0] inverted, which the reuse
+# must not hand on
 eco-synth-bad:
 	@mkdir -p $(ECO_WORK)/cases
-	sed -f tests/cases/eco_reuse_bad.sed $(FROZEN_SYNTH) > $(ECO_WORK)/cases/frozen_bad.v
+	python3 tests/cases/eco_reuse_bad.py $(FROZEN_SYNTH) 'u_expect.digest[0]' $(ECO_WORK)/cases/frozen_bad.v
+	@if cmp -s $(FROZEN_SYNTH) $(ECO_WORK)/cases/frozen_bad.v; then echo "the bad netlist equals the frozen one"; exit 1; fi
 	@if python3 flow/scripts/eco_reuse.py --frozen $(ECO_WORK)/cases/frozen_bad.v \
 		--frozen-coarse $(dir $(FROZEN_SYNTH))mem.json \
 		--patched $(ECO_MAPPED) --patched-coarse $(dir $(ECO_SYNTH))mem.json \
@@ -369,7 +371,7 @@ eco-edit:
 		--final $(dir $(FROZEN_DB))6_final.v \
 		--lef $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS) \
 		--liberty $(call orfs_value,LIB_FILES) \
-		--out $(ECO_RESULTS)/eco_patch.tcl > $(ECO_LOGS)/eco_diff.log; \
+		--cuts eco/tct_eco.cuts --out $(ECO_RESULTS)/eco_patch.tcl > $(ECO_LOGS)/eco_diff.log; \
 		status=$$?; cat $(ECO_LOGS)/eco_diff.log; exit $$status
 	ln -sf $(FROZEN_DB) $(ECO_RESULTS)/eco_frozen.odb
 	cp $(dir $(FROZEN_DB))6_final.sdc $(ECO_RESULTS)/eco_frozen.sdc

@@ -195,15 +195,21 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
  
      // decision cycle
      logic              decide_clk;
-@@ -71,6 +75,7 @@
+@@ -71,9 +75,12 @@
      logic              decide_lookup;
      logic              decide_aging;
      logic [WAYS*8-1:0] decide_slot;
 +    logic              decide_dont_fragment;
      logic [WAYS-1:0]   candidate;
      logic [WAYS-1:0]   aged_way;
-     logic [WAYS-1:0]   digest_equal;
-@@ -183,6 +188,23 @@
+-    logic [WAYS-1:0]   digest_equal;
++
++    // Kept through synthesis, since the layout edit feeds the frozen way pick from it
++    (* keep *) logic [WAYS-1:0] digest_equal;
+     logic [WAYS-1:0]   full_match;
+     logic [WAYS-1:0]   hit_way;
+     logic [WAYS-1:0]   decision_clear;
+@@ -183,6 +190,23 @@
          end
      end
  
@@ -227,7 +233,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
      // ways
      for (genvar way = 0; way < WAYS; way++) begin : g_way
          logic [255:0] valid;
-@@ -196,7 +218,7 @@
+@@ -196,7 +220,7 @@
          logic [7:0]   clear_slot;
          logic [23:0]  insert_time;
          logic [1:0]   key_equal;
@@ -236,7 +242,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
          logic [2:0]   time_above_now;
          logic [2:1]   time_at_now;
          logic [2:0]   time_below_limit;
-@@ -206,7 +228,9 @@
+@@ -206,7 +230,9 @@
          logic         outside_present;
          logic         inside_present;
          logic [1:0]   decide_key_equal;
@@ -247,7 +253,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
          logic [2:0]   decide_above_now;
          logic [2:1]   decide_at_now;
          logic [2:0]   decide_below_limit;
-@@ -258,8 +282,11 @@
+@@ -258,8 +284,11 @@
          // combined in the decision cycle.
          assign key_equal[1]         = read_entry[127:108] == {compare_stream, compare_sequence[31:20]};
          assign key_equal[0]         = read_entry[107:88] == compare_sequence[19:0];
@@ -261,7 +267,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
  
          // time compares by byte
          assign insert_time = read_entry[55:32];
-@@ -295,6 +322,7 @@
+@@ -295,6 +324,7 @@
          always_ff @(posedge decide_clk) begin
              decide_key_equal    <= key_equal;
              decide_digest_equal <= digest_part_equal;
@@ -269,7 +275,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
              decide_above_now    <= time_above_now;
              decide_at_now       <= time_at_now;
              decide_below_limit  <= time_below_limit;
-@@ -310,7 +338,16 @@
+@@ -310,7 +340,16 @@
          assign expired      = outside_present & (after_now | before_limit) | inside_present & after_now & before_limit;
  
          assign candidate[way]    = lookup_present & (&decide_key_equal);
@@ -287,7 +293,7 @@ diff -ruN a/rtl/tct_table.sv b/rtl/tct_table.sv
          assign aged_way[way]     = expired;
  
          // slot decoders
-@@ -349,7 +386,8 @@
+@@ -349,7 +388,8 @@
      );
  
      always_ff @(posedge decide_clk) begin

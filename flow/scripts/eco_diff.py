@@ -6,7 +6,7 @@ import gzip
 import random
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bhd][0-9a-fA-FxXzZ]+)|(\d+)|(\S)")
 ATTRIBUTE = re.compile(r"\(\*.*?\*\)", re.S)
@@ -315,6 +315,94 @@ class Simulation:
         return self.memo[net]
 
 
+class CutSimulation(Simulation):
+    """A simulation in which some nets carry given values: the outputs of registers whose
+    readers the edit moves to a net of the patched design."""
+
+    def __init__(self, netlist, keys, functions, substitutes, supports):
+        super().__init__(netlist, keys, functions)
+        self.substitutes = substitutes
+        self.supports = dict(supports)
+
+    def leaf(self, net):
+        if net in self.substitutes:
+            return self.substitutes[net]
+        return super().leaf(net)
+
+
+def read_cuts(path):
+    """Cut points of the patch: a register name pattern and the patched net that its readers take."""
+    cuts = []
+    if path is None:
+        return cuts
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                sys.exit(f"eco_diff: {path}:{number}: expected a register pattern and a net")
+            cuts.append((re.compile(words[0]), words[1]))
+    return cuts
+
+
+def cut_registers(netlist, keys, cuts):
+    """Registers that match a cut, with the patched net for each."""
+    found = {}
+    for name, key in keys.items():
+        if not REGISTER.match(netlist.cells[name][0]):
+            continue
+        for pattern, template in cuts:
+            match = pattern.fullmatch(key)
+            if match:
+                found[name] = match.expand(template)
+                break
+    return found
+
+
+def substitutes_for(netlist, registers, patched, patched_signatures):
+    """Values and leaves of the cut registers' outputs: the patched net, inverted at QN."""
+    values = {}
+    leaves = {}
+    for name, target in registers.items():
+        master, pins = netlist.cells[name]
+        source = patched.resolve(target)
+        if source not in patched.driver:
+            sys.exit(f"eco_diff: cut net {target} is not in the patched netlist")
+        value = patched_signatures.of(source)
+        for pin, net in pins.items():
+            if not netlist.output_pin(master, pin):
+                continue
+            if pin not in ("Q", "QN"):
+                sys.exit(f"eco_diff: cut register {name} has an output {pin}")
+            values[net] = value ^ MASK if pin == "QN" else value
+            leaves[net] = support(patched_signatures, source)
+    return values, leaves
+
+
+def cut_loads(netlist, net):
+    """Readers of a register output through buffers, scan inputs aside, and the nets on the way."""
+    readers = []
+    passed = {net}
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for name, pin in sorted(netlist.loads.get(current, [])):
+            master = netlist.cells[name][0]
+            if netlist.boundary(name) and pin in ("SI", "SE"):
+                continue
+            if name.startswith("scan_out_buffer"):
+                continue
+            if master.startswith(BUFFERS):
+                output = [out for p, out in netlist.cells[name][1].items() if netlist.output_pin(master, p)][0]
+                if output not in passed:
+                    passed.add(output)
+                    frontier.append(output)
+                continue
+            readers.append((name, pin))
+    return readers, passed
+
+
 def support(simulation, net):
     """The leaves that a net depends on, as keys."""
     memo = simulation.__dict__.setdefault("supports", {})
@@ -404,6 +492,7 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl patch for eco_layout.tcl")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--force", nargs="*", default=[], help="registers to take as changed")
+    parser.add_argument("--cuts", help="cut points: register pattern and patched net, one pair a line")
     args = parser.parse_args()
 
     directions, widths = read_lef_pins(args.lef)
@@ -415,8 +504,13 @@ def main():
     frozen_keys = boundary_keys(frozen)
     patched_keys = boundary_keys(patched)
     match_anonymous(frozen, frozen_keys, patched, patched_keys, functions)
-    frozen_signatures = Simulation(frozen, frozen_keys, functions)
     patched_signatures = Simulation(patched, patched_keys, functions)
+
+    # The frozen logic reads the cut registers as the patched net, as it will after the edit
+    cuts = read_cuts(args.cuts)
+    frozen_cut = cut_registers(frozen, frozen_keys, cuts)
+    values, leaves = substitutes_for(frozen, frozen_cut, patched, patched_signatures)
+    frozen_signatures = CutSimulation(frozen, frozen_keys, functions, values, leaves)
 
     # Registers and macros of the final netlist by key: synthesis suffixes can change
     final_keys = boundary_keys(final)
@@ -446,12 +540,30 @@ def main():
         if register_key(name) not in final_by_key:
             sys.exit(f"eco_diff: removed register {name} is not in the final netlist")
 
+    final_cut = cut_registers(final, final_keys, cuts)
+    if cuts and (not frozen_cut or len(final_cut) != len(frozen_cut)):
+        sys.exit(f"eco_diff: the cuts match {len(frozen_cut)} frozen and {len(final_cut)} final registers")
+    values, leaves = substitutes_for(final, final_cut, patched, patched_signatures)
+    cut_readers = []
+    cut_passed = set()
+    for name in sorted(final_cut):
+        master, pins = final.cells[name]
+        for pin, net in sorted(pins.items()):
+            if final.output_pin(master, pin):
+                readers, passed = cut_loads(final, net)
+                cut_readers.extend((reader, name, pin) for reader in readers)
+                cut_passed.update(passed)
+
     # Logic that the database already holds, found by its values
-    final_values = Simulation(final, final_keys, functions)
+    # The cut registers' outputs and their buffers keep the old values in the database, so
+    # nothing is taken from them.
+    final_values = CutSimulation(final, final_keys, functions, values, leaves)
     final_nets = {}
     buffered = []
     for net, (name, pin) in final.driver.items():
         if name == "<port>" or final.boundary(name) or final.cells[name][0].startswith("TIE"):
+            continue
+        if net in cut_passed:
             continue
         if final.cells[name][0].startswith(BUFFERS):
             buffered.append(net)
@@ -584,6 +696,40 @@ def main():
         ref = build(source)
         links.append(target + (ref,))
         rewired.append(target)
+
+    # readers of the cut registers, on the patched net or its inverse
+    # Each register output gets a driver of its own, so that a gate that read both flags
+    # of a way still has two nets on its pins.
+    drivers = {}
+    for (reader, pin), register, output in cut_readers:
+        kind = "INV" if output == "QN" else "BUF"
+        master = Counter(cell for cell, _ in patched.cells.values() if cell.startswith(kind)).most_common(1)
+        if not master:
+            sys.exit(f"eco_diff: the patched netlist has no {kind} cell to copy")
+        if (register, output) not in drivers:
+            source = build(patched.resolve(final_cut[register]))
+            counter[0] += 1
+            cell = f"{args.prefix}_{counter[0]}"
+            new_cells.append((cell, master[0][0]))
+            links.append((cell, "A", source))
+            drivers[(register, output)] = ("new", f"{args.prefix}_net_{counter[0]}")
+            links.append((cell, "Y", drivers[(register, output)]))
+        links.append((odb_name(reader), pin, drivers[(register, output)]))
+        rewired.append((odb_name(reader), pin))
+        print(f"  cut     {reader}/{pin} from {register}/{output} "
+              f"onto {'~' if output == 'QN' else ''}{final_cut[register]}")
+
+    # every net of the patch has one driver
+    masters = dict(new_cells)
+    masters.update({odb_name(name): master for name, master, _ in new_flops})
+    driven = Counter()
+    for inst, pin, ref in links:
+        master = masters.get(inst) or final.cells.get(inst.replace("\\", ""), (None,))[0]
+        if master and ref[0] in ("new", "newpin") and final.output_pin(master, pin):
+            driven[ref] += 1
+    if any(count > 1 for count in driven.values()):
+        sys.exit("eco_diff: nets with several drivers: "
+                 + ", ".join(ref[1] for ref, count in sorted(driven.items()) if count > 1))
 
     with open(args.out, "w") as out:
         out.write(f"# {len(new_cells)} gates, {len(new_flops)} flops, {len(rewired)} rewired pins, "
