@@ -72,7 +72,7 @@
       "+test=pressure +seed=8",
       "+test=jumbo +seed=9",
       "+test=axil,core_reset_command +seed=10",
-      "+test=core_reset,ctl_reset,ctl_reset_read +seed=11",
+      "+test=core_reset,ctl_reset,ctl_reset_read,ctl_reset_overlap +seed=11",
       "+test=rxstate_starve,ctl_reset_write +seed=12"
     ]
   },
