@@ -37,7 +37,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: ci synth floorplan global-place place cts route finish signoff power-sources flow-logs flow-logs-bad check-layout check-layout-bad \
 	signoff-function signoff-early flow-clean views check-targets check-targets-bad \
-	scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad reset-lookup-bad \
+	scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad reset-lookup-bad bench-assert bench-assert-bad \
 	eco-synth eco-synth-bad eco-layout eco-edit eco-route eco-final signoff-eco eco-count eco-count-bad eco-views \
 	hold-count hold-count-bad eco-hold-count eco-check-targets eco-scan-shift
 
@@ -46,7 +46,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 CI_FLOW = FLOW_WORK=$(CI_WORK)/flow FLOW_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
 
 ci:
-	$(MAKE) signoff-function
+	$(MAKE) signoff-function bench-assert bench-assert-bad
 	$(MAKE) global-place $(CI_FLOW)
 	$(MAKE) flow-logs flow-logs-bad signoff-early check-layout check-layout-bad eco-count-bad $(CI_FLOW)
 
@@ -280,6 +280,22 @@ reset-lookup-bad:
 		echo "reset check passed unknown valid bits"; exit 1; fi
 	@grep -q 'FAIL: duplicate (0x08c) is' $(RESET_WORK)/lookup_bad.log || { echo "unknown valid bits not reported"; exit 1; }
 	@echo "reset check rejects the unknown valid bits"
+
+# The bench with the RTL's concurrent assertions evaluated, which sign-off's build leaves out,
+# and a lost queue that overflows, which must fire lost_never_full
+BENCH_WORK ?= $(ROOT)/build/bench-assert
+
+bench-assert:
+	python3 scripts/bench_assert.py --work $(BENCH_WORK)/good --jobs 4
+
+bench-assert-bad:
+	@mkdir -p $(BENCH_WORK)
+	@if python3 scripts/bench_assert.py --work $(BENCH_WORK)/bad --jobs 4 \
+		--edit rtl/tct_stats.sv tests/cases/bench_assert_bad.sed > $(BENCH_WORK)/bad.log 2>&1; then \
+		echo "bench assertion check passed an overflowing lost queue"; exit 1; fi
+	@grep -q 'assertion .*lost_never_full.* fired' $(BENCH_WORK)/bad.log || \
+		{ echo "overflowing lost queue not reported by its assertion"; cat $(BENCH_WORK)/bad.log; exit 1; }
+	@echo "bench assertion check rejects the overflowing lost queue"
 
 # DF and Identification ECO: the frozen sources stay as they are, and the patch goes onto a copy
 ECO_SRC ?= $(ROOT)/build/eco/src

@@ -154,7 +154,7 @@ that later links leave without a load.
 ## Status
 
 Closed in this state: the specification with the cases of both plan reviews and of the ECO's
-review (`doc/design_review.rst`), the self-checking bench (12 runs, four of them with two or three tests each), constraints for both modes, the flow from RTL to GDS with the project's hooks, and the
+review (`doc/design_review.rst`), the self-checking bench (12 runs, four of them with two to four tests each), constraints for both modes, the flow from RTL to GDS with the project's hooks, and the
 sign-off of both levels in release run 1.0 (above). Since route-w3-6, far register groups more than 60 um from their
 leaf take the leaf buffer's input (trial grt-w3-2), which brought the last late port register
 inside its allowance, and the routed database gets a threshold swap for setup (19 cells to SLVT
@@ -179,13 +179,6 @@ Open:
   Its count of changed instances, 794 against 1,350, is within the 2% limit. In the same
   make the synthesis reuse check let its bad input (an inverted frozen gate) through, which
   fits the equivalence failure.
-- **A mutant survivor**: `u_stats.command_busy` stuck at 0 shows at a port only when an
-  RXSTATE_WRITE cut by a ctl reset issues exactly as its stream's lost events run out and
-  another receive-state command is already waiting; a scratch bench hit that window once in 44
-  tries, and no committed test catches it (runs/function-3.rst).
-- **RTL assertions are not evaluated by any check.** The bench is built without Verilator's
-  `--assert`, so the 21 concurrent assertions of the RTL are compiled out. One build with
-  `--assert` on `60a1f2b`, outside `make`, passed all twelve runs.
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,513 markers
   in route-w3-14 (44,464 in release 1.0) in rules that stock blocks also break were not judged.
 - Sign-off's `rtl` check rests on 20,000 random cycles for 139 of 36,760 compare points in
@@ -205,7 +198,11 @@ It runs `signoff run signoff/tct.toml --only lock,design,bench,mutants,coverage`
 global placement, a scan of the flow logs for names that match nothing, unconstrained endpoints,
 illegal macros and unconnected supplies, `signoff run --early` on the placed database, and
 `scripts/check_layout.tcl`, which holds the placed design to the floorplan and scan targets and is
-shown to reject a bad layout (`tests/cases/layout_bad.tcl`). To stay near 20 minutes, CI places
+shown to reject a bad layout (`tests/cases/layout_bad.tcl`). Sign-off builds the bench without
+Verilator's `--assert`, so CI also runs `make bench-assert`, which builds the same bench with the
+RTL's 21 concurrent assertions evaluated and needs BENCH PASS with no assertion fired in all twelve
+runs, and `make bench-assert-bad`, which shows that check failing on a lost queue that overflows
+(`tests/cases/bench_assert_bad.sed`). To stay near 20 minutes, CI places
 without the timing- and routability-driven passes of the placer.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make finish`), runs the whole
