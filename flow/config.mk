@@ -85,3 +85,4 @@ export PRE_FINAL_REPORT_TCL = $(TCT_ROOT)/flow/scripts/final_setup.tcl
 export FASTROUTE_TCL = $(TCT_ROOT)/flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TCT_ROOT)/flow/scripts/pre_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TCT_ROOT)/flow/scripts/post_route.tcl
+export PRE_FILLCELL_TCL = $(TCT_ROOT)/flow/scripts/pre_fill.tcl
