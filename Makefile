@@ -80,7 +80,7 @@ power-sources:
 # Everything from a clean checkout to GDS, then sign-off and the project's own checks.
 # The own checks all run, and make fails at the end if any of them failed.
 OWN_CHECKS = views check-targets check-targets-bad scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad \
-	reset-lookup-bad hold-count hold-count-bad
+	reset-lookup-bad hold-count hold-count-bad bench-assert bench-assert-bad
 
 # The ECO follows on the frozen database whatever the frozen verdict, and make fails at
 # the end if any part failed. --record renews runs/signoff.csv from this run. To keep the

@@ -113,9 +113,11 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 vt_swap::repair_routed eco_route_swap.odb 5_1_grt.sdc 10.0 10.0 60
 
 # hold on the routed wires, as in the frozen flow
+# The floor is lower than the frozen block's 2 ps, so that only a true miss, or an SRAM
+# input under the plan's 13 ps, costs the detailed route that the delay cells need.
 source [file join [file dirname [info script]] hold_routed.tcl]
 global_route -start_incremental
-hold_routed::route_nets [hold_routed::insert_cells eco_route_hold.odb 5_1_grt.sdc 2.0 100] 5_route_hold_drc.rpt
+hold_routed::route_nets [hold_routed::insert_cells eco_route_hold.odb 5_1_grt.sdc 0.5 100] 5_route_hold_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
