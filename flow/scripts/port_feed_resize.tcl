@@ -17,7 +17,9 @@ namespace eval port_feed_resize {
         clock_late_feed_110811 BUFx12f_ASAP7_75t_SL
     }
 
-    # Returns the nets on the resized pins, whose wires must go
+    # The nets on the resized pins lose their wires here, since extraction writes the old
+    # wires with no connection to the new pins and the timer then rejects the SPEF. Returns
+    # those nets for routing.
     proc apply {} {
         variable feeds
         set block [ord::get_db_block]
@@ -48,7 +50,9 @@ namespace eval port_feed_resize {
         foreach inst $resized {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                lappend nets $net
             }
         }
         return $nets
