@@ -94,11 +94,16 @@ namespace eval hold_routed {
             set inst [$block findInst $name]
             set net [[$inst findITerm $pin] getNet]
             lassign [$inst getLocation] x y
-            set buffer_name hold_routed_$index
             insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list "$name/$pin"] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name -net_name $buffer_name
-            dict set new_names $buffer_name 1
-            lappend touched $net [[$inst findITerm $pin] getNet]
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name hold_routed_$index -net_name hold_routed_$index
+
+            # insert_buffer appends a number to both names, so the cell is found by its net
+            set delayed [[$inst findITerm $pin] getNet]
+            foreach iterm [$delayed getITerms] {
+                if {[$iterm isOutputSignal]} { dict set new_names [[$iterm getInst] getName] 1 }
+            }
+            lappend touched $net $delayed
             utl::info FLW 982 "hold_routed: $cell ahead of $name/$pin (hold $slack ps, setup $setup ps)"
             incr index
         }
