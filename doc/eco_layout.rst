@@ -49,7 +49,10 @@ coarse netlist ``mem.json``) has the same structure over the same
 registers and ports as in the frozen run, and keeps ABC's gates otherwise.
 Every register input and output port of the result is then compared with
 ABC's netlist by random simulation, and any difference fails the step.
-``make eco-synth-bad`` inverts one frozen gate and must see that failure.
+``make eco-synth-bad`` inverts the frozen gate that drives
+``u_expect.digest[0]``, found by its net (``tests/cases/eco_reuse_bad.py``),
+and must see that failure; it also fails when the bad netlist equals the
+frozen one.
 On the patched copy, 10,379 registers took frozen gates and 695 kept
 ABC's, and ``equiv`` then proved all 11,167 registers of eco-layout-4's layout in 29 s. The link
 from the patched RTL to this netlist rests on the structural match and the
@@ -81,6 +84,27 @@ miss cannot pass sign-off, and ``--force`` then names the register to take
 as changed. On the trial patch, the comparison found one changed register
 input among 10,157 registers, where a structural comparison had reported
 5,658.
+
+Since the lookup takes the lowest way whose key and digest both match, the
+digest flag of each way steers the way pick and with it the valid clear of
+every entry. A valid flop's next state then differs only when a table key
+matches, which no pattern does, so eco-layout-12 kept the frozen logic for
+the valid flops and the ways' presence flags, and ``equiv`` failed on 776
+registers.
+Forcing those registers would have copied a cone for each of them, well past
+the ECO's budget. The patch therefore names a cut instead. The patched RTL
+keeps ``u_table.digest_equal`` through synthesis (``(* keep *)``), and
+``eco/tct_eco.cuts`` lists, as a pattern and a net, the registers whose
+readers take that net: the two registered digest flags of each way, which
+the frozen pick reads only through their AND. In both simulations of the
+frozen netlists those registers' outputs carry the patched net's values
+(inverted at ``QN``), so the pick and everything behind it compare equal,
+and the edit moves each reader pin onto that net, scan inputs aside. Every
+cut register gets its own inverter, so that a gate which read both flags of
+a way does not get one net on two pins, and the script stops on any net of
+the patch with two drivers. On route-w3-14's database the edit rewires 8
+pins behind 6 inverters, and sign-off's ``equiv`` and ``rtl`` passed on the
+edited database before detailed routing (32 s and 296 s).
 
 The cone of every changed input and of every new register is copied from
 the patched netlist, gate by gate, as far as the leaves. Buffers are
@@ -191,8 +215,10 @@ to the cells created after it, and another layout, from another folder
 ``flow/scripts/eco_route.tcl`` then runs detailed routing, antenna repair
 with a detailed route after each round, the threshold swap for setup that
 the frozen flow also runs (at most 60 cells here, against the resize
-budget below), fill and ``global_connect``, and writes ``6_1_fill.odb`` and
-its SDC. A new cell changes the pin access of frozen cells, and not only of
+budget below), the delay cells for hold that the frozen flow also puts in
+(``hold_routed.tcl``, here below 0.5 ps, so that only a true miss or an
+SRAM input under the plan's 13 ps costs another detailed route), fill and
+``global_connect``, and writes ``6_1_fill.odb`` and its SDC. A new cell changes the pin access of frozen cells, and not only of
 those beside it. In the trial, the router stopped in its third pass, after
 70 minutes, on a scan input without an access point (DRT-1231) 7.5 um from
 a new gate, on a net that the patch had not touched. Destroying the wires

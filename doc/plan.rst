@@ -653,7 +653,22 @@ found 8 wires missing from the GDS and some 26,000 DRC markers). On
 route-w3-6's database one swap took setup from -6.4 to +6.0 ps and left
 hold as it was. In route-w3-7, 19 swaps took setup from -23.3 ps (flow) to +11.9 ps at
 sign-off. The swaps are bounded at 400 cells, well inside the 25% of
-SLVT that the Vt mix allows. Clock
+SLVT that the Vt mix allows.
+
+Before the fill, two more edits go into the routed database
+(``flow/scripts/pre_fill.tcl``), and the nets they touch are routed again
+in one detailed route. The long repeaters that feed the north-west
+transmit port leaf and the core reset synchronizer's leaf become
+``BUFx12f``, and the tkeep leaf's own feed ``BUFx16f``. On route-w3-14's
+extracted wires, timed with sign-off's libraries one corner a session,
+that took those registers from 53.6 to 36.0 ps after the mean at the slow
+corner (33.0 typical, 32.5 fast) and left the mean where it was. ``BUFx24``
+made them later, because its input loads the long wire ahead of it. Then
+a copy of the database is extracted, and each register data pin or SRAM
+input below 2 ps of hold in the flow's terms (so 15 ps at an SRAM input,
+against the plan's 13) gets the smallest ``HB`` delay cell that covers the
+deficit within the pin's setup slack. On route-w3-14's database that is
+59 cells, 55 of them at ``u_stats`` write-data inputs. Clock
 gates (``ICGx1`` behind ``tct_clock_gate``, swapped to SLVT once the tree is built) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.
@@ -1756,7 +1771,9 @@ table macros), so the table rows count three ways.
 The limit counts every instance that the ECO adds or changes. We count an
 instance as changed when it is removed, resized, reconnected or moved
 between the frozen and the ECO database. Besides the 860 added cells we
-expect the cells of the replaced ``&decide_digest_equal`` (3), one scan
+expect the frozen gates that read the registered digest flags, which take
+the new ``digest_equal`` through one inverter a flag (6 inverters and 8
+pins on route-w3-14's database, see the ECO layout method), one scan
 neighbour for each of the 92 new flops, and repair of the macro-output
 drivers whose load grows, about 1,000 instances in all. That is about 1.4%
 of the 73,617 placed cells of route-w4-1, against a limit of 2% (1,472).

@@ -215,7 +215,8 @@ at the fast corner, pin sides and order),
 `make scan-shift` (a shift simulation through all 16 chains of the final netlist), `make scan-order-bad`
 (the scan reorder's own function check, shown to stop on a moved input) and
 `make reset-xcheck` (no control output unknown after reset, and a frame looked up right after a
-core reset with its stream's record read back known). It then builds the ECO on the
+core reset with its stream's record read back known) and `make bench-assert` (the bench with the
+RTL's assertions, as in CI). It then builds the ECO on the
 frozen database and signs it off (below), and fails at the end if any part failed. Parts that
 share no files run side by side, each with its log printed when it ends: the frozen sign-off
 beside the ECO's synthesis and edit, the frozen own checks beside the ECO's detailed route, and
@@ -237,8 +238,10 @@ The ECO is laid into the frozen routed database, not run through the flow again
 synthesizes it with the frozen settings and hands the registers whose logic is unchanged the
 frozen run's gates, checked by simulation against the new mapping (`make eco-synth-bad` shows the
 check failing on an inverted gate), `make eco-layout` edits the patch into the frozen
-`6_final.odb` and routes it as the flow variant `eco` (`make eco-edit`, then `make eco-route`, which
-routes every signal net again from its global route and ends with `make eco-final`, renaming nets
+`6_final.odb` and routes it as the flow variant `eco` (`make eco-edit`, which also moves the
+readers of the registers that `eco/tct_eco.cuts` names onto the patched net given there, then
+`make eco-route`, which routes every signal net again from its global route, puts delay cells on
+hold misses and ends with `make eco-final`, renaming nets
 that share a cell's name before the final database and GDS), and `make signoff-eco` runs `signoff run signoff/tct_eco.toml --record` and `make eco-count`, which compares the frozen and the ECO's DEF and holds every instance
 added, removed, resized, moved or reconnected to 2% of the frozen design's instances; CI shows
 it rejecting each kind of change alone (`tests/cases/eco_count_*`).
@@ -254,5 +257,5 @@ it rejecting each kind of change alone (`tests/cases/eco_count_*`).
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the own checks, the hand-off view script, the layout picture script, a latency what-if on a routed database (`latency_whatif.tcl`) and a register latency report of
 any database after the tree (`tree_report.tcl`), both analysis only and no check, the digest terms of the DF and Identification ECO and the design description of its patched copy |
-| `eco/` | the ECO's patch against the frozen RTL, model and bench |
+| `eco/` | the ECO's patch against the frozen RTL, model and bench, and the cut points of its layout edit |
 | `tests/cases/` | the bad inputs that the own checks must reject |
