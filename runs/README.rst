@@ -751,3 +751,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - \-
      - `eco-layout-12 <eco-layout-12.rst>`_
+   * - function-4
+     - bench: test=ctl_reset_overlap catches u_stats.command_busy stuck at 0 (mutants 30 of 30, 20 of 20 in control logic); make bench-assert runs the bench with the RTL's assertions; CI on 24d7873
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `function-4 <function-4.rst>`_

@@ -91,9 +91,11 @@ namespace eval hold_routed {
                 utl::warn FLW 986 "hold_routed: $name/$pin ($slack ps) has $setup ps of setup slack, too little for a delay cell"
                 continue
             }
+            # An SRAM's origin is its lower left corner, so the cell goes to the pin itself
             set inst [$block findInst $name]
             set net [[$inst findITerm $pin] getNet]
-            lassign [$inst getLocation] x y
+            lassign [[$inst findITerm $pin] getAvgXY] found x y
+            if {!$found} { lassign [$inst getLocation] x y }
             insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list "$name/$pin"] \
                 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -buffer_name hold_routed_$index -net_name hold_routed_$index
