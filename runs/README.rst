@@ -764,7 +764,7 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
    * - route-w3-15
      - release attempt of b4d08fd: route-w3-14's detailed route kept, the fill stage resizes the port leaf feeds and puts 59 delay cells on hold misses; SIGNOFF FAIL on setup only (-0.5 ps at one SRAM write-data input behind a delay cell); port skew 33.4 ps; check_targets passes every target
      - -0.5
-     - 0.0
+     - -0.0005
      - 6,101
      - +0.6
      - 0 (global route)
