@@ -44,8 +44,7 @@ the slow corner in the ECO), and fast-corner hold in the ECO is met with 0.02 ps
 
 ## Main since release 1.0
 
-Main (the RTL and flow of `60a1f2b`, with documents and records after it) differs from release
-1.0 in these ways:
+Main differs from release 1.0 in these ways:
 
 - **RTL.** The core keeps its own copy of a unit command's write flag, stream and data from the
   cycle the command starts (521 flops behind one clock gate in `tct_sched`), and no command
@@ -64,6 +63,22 @@ Main (the RTL and flow of `60a1f2b`, with documents and records after it) differ
 - **Clock tree stage.** SLVT tree buffers and gates, long feeds buffered again after the port
   balance, SRAM clocks fed again, and each scan chain's first flop near its clock's mean
   (doc/plan.rst, Clock tree sizes; trials grt-w3-8 to grt-w3-15, route-w3-11 to route-w3-13).
+- **Routed-database edits before the fill** (`flow/scripts/pre_fill.tcl`). The repeaters that
+  feed the north-west transmit port leaf and the core reset synchronizer's leaf become
+  `BUFx12f`/`BUFx16f`, and every register data pin or SRAM input below 2 ps of hold in the
+  flow's terms (15 ps at an SRAM input, the plan's 13 ps and a margin) gets a delay cell; the
+  touched nets are routed again together (runs/route-w3-15.rst). The ECO's route puts delay
+  cells on its own hold misses below 0.5 ps in the same way.
+- **The ECO's edit at a cut.** The lookup's digest flag now steers the way pick, so the patched
+  valid clears differ from the frozen ones only when a table key matches, which the edit's
+  random patterns never make. The patch keeps `u_table.digest_equal` through synthesis, and
+  `eco/tct_eco.cuts` moves the frozen pick's readers of the registered digest flags onto it
+  (doc/eco_layout.rst, Finding the patch). The reuse check's bad case now finds its gate by net
+  name, since the old one named a gate that a new synthesis had renamed.
+- **Bench.** `test=ctl_reset_overlap` keeps a receive-state command waiting while a cut record
+  write finishes, which catches `u_stats.command_busy` stuck at 0, and `make bench-assert` runs
+  the bench with the RTL's 21 concurrent assertions, which sign-off's build leaves out
+  (runs/function-4.rst).
 
 **Release attempt of `60a1f2b`**: one `make signoff NUM_CORES=8` in a clean clone from an empty
 build folder, with `--record` on both levels; it reached the ECO's sign-off after 4 h 37 min.
