@@ -771,3 +771,13 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,456
      - `route-w3-15 <route-w3-15.rst>`_
+   * - eco-layout-13
+     - the ECO on route-w3-15's database, release attempt of b4d08fd, with the cut at the digest flags; SIGNOFF FAIL on setup only (-0.3 ps, route-w3-15's path); equivalence, clocks and hold pass; 768 changed instances against 1,351; check_targets passes
+     - -0.3
+     - -0.0003
+     - \-
+     - +3.1
+     - \-
+     - 0
+     - 10,561
+     - `eco-layout-13 <eco-layout-13.rst>`_

@@ -80,32 +80,31 @@ Main differs from release 1.0 in these ways:
   the bench with the RTL's 21 concurrent assertions, which sign-off's build leaves out
   (runs/function-4.rst).
 
-**Release attempt of `60a1f2b`**: one `make signoff NUM_CORES=8` in a clean clone from an empty
-build folder, with `--record` on both levels; it reached the ECO's sign-off after 4 h 37 min.
+**Release attempt of `b4d08fd`**: one `make signoff NUM_CORES=8` in the clone of the attempt
+of `60a1f2b`, whose stages up to detailed routing have the same inputs, so the make ran again
+from the fill stage, with `--record` on both levels (3 h 20 min from the fill stage to the end).
 
-| item | limit | route-w3-14 (frozen) | eco-layout-12 (ECO) |
+| item | limit | route-w3-15 (frozen) | eco-layout-13 (ECO) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **FAIL** on clocks, 27 passed | **FAIL** on equiv, rtl, slack and clocks, 25 passed |
-| setup, slow / typical / fast | 0 ps | +11.4 / +135.8 / +177.7 ps | +16.0 ps slow |
-| hold, fast | 0 ps | +0.8 ps | **-2.7 ps** (2 endpoints, a frozen path) |
-| shift mode, `scan_en` timed | 0 ps | setup +4.62 ns from `scan_en`, hold +0.8 ps | hold -2.7 ps (the same path) |
-| port registers from the mean, slow | 47.05 ps | **53.6 ps**, 32 over | **51.2 ps**, 20 over |
-| equivalence with synthesis and RTL | pass | pass | **776 and 793 registers differ** (the table's valid and presence flags) |
-| core_clk latest register and skew, slow (plan) | 400 ps, 100 ps | 391.9 ps, **102.1 ps** | 391.0 ps, **100.5 ps** |
-| SRAM input hold, fast (plan) | 13 ps | **+6.62 ps** (estimate) | **+6.00 ps** (estimate) |
-| instances added or changed | under 2% | - | 794 of 1,350 (643 added, 12 removed, 1 resized, 138 reconnected) |
-| hold buffers (shift / SRAM / functional) | - | 6,101 (697 / 2,968 / 2,436) | 6,110 (705 / 2,969 / 2,436) |
-| IR drop, DRC, LVS | 3%, stock classes | 2.84%, pass, pass | pass, pass, pass |
+| sign-off | SIGNOFF PASS | **FAIL** on slack, 27 passed | **FAIL** on slack, 28 passed |
+| setup, slow / typical / fast | 0 ps | **-0.5** / +135.3 / +178.1 ps | **-0.3** / +132.5 / +173.9 ps |
+| hold, fast | 0 ps | +0.6 ps | +3.1 ps |
+| shift mode, `scan_en` timed | 0 ps | setup +4.62 ns from `scan_en`, hold +0.6 ps | setup +4.61 ns, hold +3.1 ps |
+| port registers from the mean, slow / typical / fast | 47.05 ps | 33.4 / 27.4 / 25.8 ps | 32.7 / 26.9 / 27.5 ps |
+| equivalence with synthesis and RTL | pass | pass | pass |
+| core_clk latest register and skew, slow (plan) | 400 ps, 100 ps | 388.3 ps, 98.5 ps | 388.9 ps, 99.3 ps |
+| SRAM input hold, fast (plan) | 13 ps | +14.14 ps (estimate) | +14.26 ps (estimate) |
+| instances added or changed | under 2% | - | 768 of 1,351 (627 added, 6 removed, 6 resized, 129 reconnected) |
+| IR drop, DRC, LVS | 3%, stock classes | 2.84%, pass, pass | 2.85%, pass, pass |
 
-**Release 1.1 is not named**, because both levels fail sign-off. The ECO's layout is not
-equivalent to its RTL on the table's registers, whose next state the new way pick feeds, and the
-cause was not traced (runs/eco-layout-12.rst). Both levels fail on port skew. The 31
-transmit port registers `u_gen.tx_axis_tkeep[*]` at the north-west corner share a leaf that
-the port balance lifted to a branch of the tree, and their feed from there passes three long
-repeaters: they come 53.6 ps after the core_clk mean at the slow corner, against 47.05 ps
-allowed (runs/route-w3-14.rst). The whole tree also came about 30 ps later than in the trials
-on release 1.0's placement, with three of the builder's delay buffers ahead of the register
-tree. Fixing those is the next work, and release 1.0 builds from its own commit until then.
+Both levels fail on one setup endpoint only, the same path: `u_stats.g_entry[1].entry_record[96]`
+to the write-data input `wd_in[127]` of `u_stats.g_macro[2]`, where the fill stage's delay cell
+for the plan's SRAM hold margin took 45.4 ps of setup against the 35 ps it was allowed
+(runs/route-w3-15.rst). Every other sign-off item of both levels passes, the port skew of
+route-w3-14 among them, and the ECO's layout is equivalent to its synthesis and its RTL
+(runs/eco-layout-13.rst). **Release 1.1 is not named**, and release 1.0 builds from its own
+commit until a run passes. Main since `558f83c` allows the delay cells 55, 65 and 75 ps of
+setup and runs the threshold swap after them in the fill stage; that has not been laid out.
 
 ## Targets and results
 
@@ -179,26 +178,22 @@ copy of the database, because extraction inside the routing session once dropped
 
 Open:
 
-- **Port skew in main's frozen block** (sign-off item, pending): 53.6 ps against 47.05 ps at
-  the north-west transmit port registers in route-w3-14, and the plan's core_clk skew (102.1
-  against 100 ps) with them. Cause and the what-if that was tried are in runs/route-w3-14.rst.
-- **SRAM input hold margin** of the plan (13 ps at the fast corner): +6.62 ps in route-w3-14 and
-  +0.11 ps in release 1.0 (+0.02 ps in its ECO). The repair after global routing sets the
-  margin, and the routed wires take part of it. Trial route-w3-13 kept +18.39 ps on release
-  1.0's placement. These figures rest on the typical-only SRAM views and are estimates.
-- **Release 1.0's own misses**: the core_clk insertion delay (408.8 ps against 400 ps, which
-  main meets with 391.9 ps in route-w3-14), and in its ECO the core_clk skew (104.8 ps) and
-  insertion delay (417.7 ps). runs/route-w3-8.rst and runs/eco-layout-9.rst trace them.
-- **The ECO of main is not equivalent to its RTL** (eco-layout-12): 776 registers of the table
-  differ from the patched synthesis, and the fast-corner hold misses by 2.7 ps on a frozen path.
-  Its count of changed instances, 794 against 1,350, is within the 2% limit. In the same
-  make the synthesis reuse check let its bad input (an inverted frozen gate) through, which
-  fits the equivalence failure.
-- The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,513 markers
-  in route-w3-14 (44,464 in release 1.0) in rules that stock blocks also break were not judged.
-- Sign-off's `rtl` check rests on 20,000 random cycles for 139 of 36,760 compare points in
-  route-w3-14 (`u_expect.insert_entry[56]` and on, CRC-32 trees), as its note says; `equiv`
-  proves the final netlist against synthesis in full.
+- **One setup endpoint at the slow corner, in both levels** (sign-off item, pending): -0.5 ps in
+  route-w3-15 and -0.3 ps in eco-layout-13, at `u_stats.g_macro[2]` `wd_in[127]` behind the
+  fill stage's delay cell. The fix on main (`558f83c`, the delay cells' setup cost and a
+  threshold swap after them) has not been laid out, so release 1.1 is not named.
+- **Release 1.0's own misses**: the core_clk insertion delay (408.8 ps against 400 ps), and in
+  its ECO the core_clk skew (104.8 ps) and insertion delay (417.7 ps). runs/route-w3-8.rst and
+  runs/eco-layout-9.rst trace them. Main's attempt meets all three (388.3 and 388.9 ps, skew
+  98.5 and 99.3 ps), and its SRAM input hold margin of the plan (+14.14 and +14.26 ps against
+  13 ps, estimates on the typical-only SRAM views), which release 1.0 met with +0.11 ps only.
+- The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,538 markers
+  in route-w3-15 (44,464 in release 1.0) in rules that stock blocks also break were not judged.
+- Sign-off's `rtl` check rests on 20,000 random cycles for 139 compare points (`u_expect.insert_entry[56]`
+  and on, CRC-32 trees), as its note says; `equiv` proves the final netlist against synthesis in full.
+- The ECO's edit finds changed registers by random patterns, which cannot see a change behind a
+  wide compare; such a change needs a cut or `--force`, and sign-off's `equiv` is what catches a
+  miss (doc/eco_layout.rst).
 
 ## Using the repository
 
