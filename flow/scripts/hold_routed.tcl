@@ -47,13 +47,13 @@ namespace eval hold_routed {
     # is the smallest of the kit's HB cells whose fast-corner delay covers the deficit, else
     # the largest that the pin's setup slack allows. The delays (11, 17 and 23 ps at the fast
     # corner, 19, 29 and 40 ps at the slow one, at light load) come from the Liberty files.
-    # The setup cost is the slow delay with 25 ps for the load, the wire and a margin: an HB1
-    # at a u_stats write-data input took 45.4 ps of setup in route-w3-15, against the 35 ps
-    # first allowed, and left that input at -0.5 ps. Returns the nets whose wires must go.
+    # The setup cost is that slow delay plus 31 ps for the input slew, the load and a margin:
+    # an HB1 at a u_stats write-data input took 45.4 ps of setup in route-w3-15 (19 ps plus
+    # 26.4), so 50 ps leaves 4.6 ps over the cost seen. Returns the nets whose wires must go.
     variable cells {
-        HB1xp67_ASAP7_75t_L 11.0 55.0
-        HB2xp67_ASAP7_75t_L 17.0 65.0
-        HB3xp67_ASAP7_75t_L 23.0 75.0
+        HB1xp67_ASAP7_75t_L 11.0 50.0
+        HB2xp67_ASAP7_75t_L 17.0 60.0
+        HB3xp67_ASAP7_75t_L 23.0 71.0
     }
 
     proc pick {deficit setup} {

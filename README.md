@@ -103,7 +103,7 @@ for the plan's SRAM hold margin took 45.4 ps of setup against the 35 ps it was a
 (runs/route-w3-15.rst). Every other sign-off item of both levels passes, the port skew of
 route-w3-14 among them, and the ECO's layout is equivalent to its synthesis and its RTL
 (runs/eco-layout-13.rst). **Release 1.1 is not named**, and release 1.0 builds from its own
-commit until a run passes. Main since `558f83c` allows the delay cells 55, 65 and 75 ps of
+commit until a run passes. Main allows the delay cells 50, 60 and 71 ps of
 setup and runs the threshold swap after them in the fill stage; that has not been laid out.
 
 ## Targets and results
@@ -180,7 +180,7 @@ Open:
 
 - **One setup endpoint at the slow corner, in both levels** (sign-off item, pending): -0.5 ps in
   route-w3-15 and -0.3 ps in eco-layout-13, at `u_stats.g_macro[2]` `wd_in[127]` behind the
-  fill stage's delay cell. The fix on main (`558f83c`, the delay cells' setup cost and a
+  fill stage's delay cell. The fix on main (the delay cells' setup cost and a
   threshold swap after them) has not been laid out, so release 1.1 is not named.
 - **Release 1.0's own misses**: the core_clk insertion delay (408.8 ps against 400 ps), and in
   its ECO the core_clk skew (104.8 ps) and insertion delay (417.7 ps). runs/route-w3-8.rst and
