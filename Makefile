@@ -38,7 +38,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 .PHONY: ci synth floorplan global-place place cts route finish signoff power-sources flow-logs flow-logs-bad check-layout check-layout-bad \
 	signoff-function signoff-early flow-clean views check-targets check-targets-bad \
 	scan-shift scan-shift-bad scan-order-bad reset-xcheck reset-xcheck-bad reset-lookup-bad bench-assert bench-assert-bad \
-	eco-synth eco-synth-bad eco-layout eco-edit eco-route eco-final signoff-eco eco-count eco-count-bad eco-views \
+	eco-synth eco-synth-bad eco-layout eco-edit eco-route eco-rewire eco-final signoff-eco eco-count eco-count-bad eco-views \
 	hold-count hold-count-bad eco-hold-count eco-check-targets eco-scan-shift
 
 # CI judges structure, not slack, so its placement runs without the timing and
@@ -400,7 +400,12 @@ eco-route:
 		$(ECO_STAGE) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route_$$attempt run && exit 0; \
 		grep -q 'FLW-0966' $(ECO_LOGS)/eco_2_route_$$attempt.log || exit 1; \
 	done; exit 1
+	$(MAKE) eco-rewire
 	$(MAKE) eco-final
+
+# signal nets that the route left without wires, routed again (flow/scripts/eco_rewire.tcl)
+eco-rewire:
+	$(ECO_STAGE) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_rewire.tcl RUN_LOG_NAME_STEM=eco_2_rewire run
 
 # nets that share a cell's name renamed (flow/scripts/eco_names.tcl), then the final
 # database, parasitics and GDS
