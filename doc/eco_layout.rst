@@ -21,7 +21,8 @@ three steps.
    * - ``make eco-layout``
      - ``make eco-edit`` works out the functional patch, edits it into the
        frozen ``6_final.odb``, places, repairs and routes it globally;
-       ``make eco-route`` routes it in detail and writes the flow variant
+       ``make eco-route`` routes it in detail, routes again any net left
+       without wires (``make eco-rewire``) and writes the flow variant
        ``eco`` up to ``6_final.odb``, ``6_final.gds`` and the final
        netlist.
    * - ``make signoff-eco``
@@ -243,6 +244,20 @@ trial, with 27 GB of memory at the peak, so an ECO route costs about as
 much as the block's own. In eco-layout-7, with every signal net routed
 again, the route took 78 minutes at 8 threads (30.0 GB at the peak) and
 ended with no violation, and no pin went without an access point.
+
+``make eco-rewire`` (``flow/scripts/eco_rewire.tcl``) follows the route. It
+lists every signal net with two or more pins and no wire on the filled
+database, and with none it changes nothing. Otherwise it takes the fill
+out, routes those nets from their global routes in one detailed route,
+stops if any is still without wires, and fills again. In eco-layout-14 the
+route left 50 nets without wires, all around the three cells that the
+threshold swap had changed. The incremental global route that closes the
+delay-cell step ran after the swap, and no delay cell was needed, so no
+detailed route followed it; in eco-layout-13 one delay cell had made that
+detailed route run. A probe on route-w3-16's database showed
+``global_route -end_incremental`` taking the wires of a cell's nets when
+the cell is swapped inside the incremental window. In the ECO the swaps
+came before ``-start_incremental``, and how they reached it was not found.
 
 ``make eco-final`` then runs ``flow/scripts/eco_names.tcl`` on the routed
 database. ``insert_buffer`` gave a scan link buffer and its output net the

@@ -66,9 +66,12 @@ Main differs from release 1.0 in these ways:
 - **Routed-database edits before the fill** (`flow/scripts/pre_fill.tcl`). The repeaters that
   feed the north-west transmit port leaf and the core reset synchronizer's leaf become
   `BUFx12f`/`BUFx16f`, and every register data pin or SRAM input below 2 ps of hold in the
-  flow's terms (15 ps at an SRAM input, the plan's 13 ps and a margin) gets a delay cell; the
-  touched nets are routed again together (runs/route-w3-15.rst). The ECO's route puts delay
-  cells on its own hold misses below 0.5 ps in the same way.
+  flow's terms (15 ps at an SRAM input, the plan's 13 ps and a margin) gets a delay cell where its
+  setup slack covers the cell (50 ps for an `HB1`); the touched nets are routed again together,
+  and the threshold swap runs once more after them (runs/route-w3-15.rst, runs/route-w3-16.rst).
+  The ECO's route puts delay cells on its own hold misses below 0.5 ps in the same way, and
+  `make eco-rewire` then routes any signal net that the route left without wires
+  (runs/eco-layout-14.rst).
 - **The ECO's edit at a cut.** The lookup's digest flag now steers the way pick, so the patched
   valid clears differ from the frozen ones only when a table key matches, which the edit's
   random patterns never make. The patch keeps `u_table.digest_equal` through synthesis, and
@@ -80,31 +83,33 @@ Main differs from release 1.0 in these ways:
   the bench with the RTL's 21 concurrent assertions, which sign-off's build leaves out
   (runs/function-4.rst).
 
-**Release attempt of `b4d08fd`**: one `make signoff NUM_CORES=8` in the clone of the attempt
-of `60a1f2b`, whose stages up to detailed routing have the same inputs, so the make ran again
-from the fill stage, with `--record` on both levels (3 h 20 min from the fill stage to the end).
+**Release attempt of `52459c7`**: one `make signoff NUM_CORES=8` in the clone of the earlier
+attempts, whose stages up to detailed routing have the same inputs as those of `60a1f2b`, so the
+make ran again from the fill stage, with `--record` on both levels (3 h from the fill stage to
+the end). After it, on the same build folder: the frozen block's sign-off again without the
+pending row of the attempt before, whose miss was gone, and the ECO's `make eco-rewire` (added in
+`ee04bff`, since the route had left 50 nets without wires), `make eco-final`, its sign-off and
+its own checks again.
 
-| item | limit | route-w3-15 (frozen) | eco-layout-13 (ECO) |
+| item | limit | route-w3-16 (frozen) | eco-layout-14 (ECO) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **FAIL** on slack, 27 passed | **FAIL** on slack, 28 passed |
-| setup, slow / typical / fast | 0 ps | **-0.5** / +135.3 / +178.1 ps | **-0.3** / +132.5 / +173.9 ps |
-| hold, fast | 0 ps | +0.6 ps | +3.1 ps |
-| shift mode, `scan_en` timed | 0 ps | setup +4.62 ns from `scan_en`, hold +0.6 ps | setup +4.61 ns, hold +3.1 ps |
-| port registers from the mean, slow / typical / fast | 47.05 ps | 33.4 / 27.4 / 25.8 ps | 32.7 / 26.9 / 27.5 ps |
+| sign-off | SIGNOFF PASS | **PASS**, 28 passed | **PASS**, 29 passed |
+| setup, slow / typical / fast | 0 ps | +4.6 / +136.5 / +178.1 ps | +11.1 / +134.9 / +175.7 ps |
+| hold, fast | 0 ps | +0.6 ps | +2.2 ps |
+| shift mode, `scan_en` timed | 0 ps | setup +4.62 ns from `scan_en`, hold +0.6 ps | setup +4.61 ns, hold +2.2 ps |
+| port registers from the mean, slow / typical / fast | 47.05 ps | 33.4 / 27.4 / 25.8 ps | 33.2 / 27.3 / 27.1 ps |
 | equivalence with synthesis and RTL | pass | pass | pass |
-| core_clk latest register and skew, slow (plan) | 400 ps, 100 ps | 388.3 ps, 98.5 ps | 388.9 ps, 99.3 ps |
-| SRAM input hold, fast (plan) | 13 ps | +14.14 ps (estimate) | +14.26 ps (estimate) |
-| instances added or changed | under 2% | - | 768 of 1,351 (627 added, 6 removed, 6 resized, 129 reconnected) |
+| core_clk latest register and skew, slow (plan) | 400 ps, 100 ps | 388.2 ps, 98.4 ps | 388.9 ps, 99.1 ps |
+| SRAM input hold, fast (plan) | 13 ps | +14.08 ps (estimate) | +14.20 ps (estimate) |
+| instances added or changed | under 2% | - | 764 of 1,351 (626 added, 6 removed, 3 resized, 129 reconnected) |
 | IR drop, DRC, LVS | 3%, stock classes | 2.84%, pass, pass | 2.85%, pass, pass |
 
-Both levels fail on one setup endpoint only, the same path: `u_stats.g_entry[1].entry_record[96]`
-to the write-data input `wd_in[127]` of `u_stats.g_macro[2]`, where the fill stage's delay cell
-for the plan's SRAM hold margin took 45.4 ps of setup against the 35 ps it was allowed
-(runs/route-w3-15.rst). Every other sign-off item of both levels passes, the port skew of
-route-w3-14 among them, and the ECO's layout is equivalent to its synthesis and its RTL
-(runs/eco-layout-13.rst). **Release 1.1 is not named**, and release 1.0 builds from its own
-commit until a run passes. Main allows the delay cells 50, 60 and 71 ps of
-setup and runs the threshold swap after them in the fill stage; that has not been laid out.
+Every own check passes on both levels, each rejecting its bad input (runs/route-w3-16.rst,
+runs/eco-layout-14.rst). **This is not a release run**: a release run starts from an empty build
+folder, and this make kept route-w3-14's stages, so release 1.1 is not named and release 1.0
+stays current. A release run of both levels from an empty build folder, at 8 threads, is
+expected to take about 5.5 hours (release run 1.0 took 4 h 16 min, and the fill stage and the
+ECO's rewire now add about 1.5 hours).
 
 ## Targets and results
 
@@ -178,17 +183,17 @@ copy of the database, because extraction inside the routing session once dropped
 
 Open:
 
-- **One setup endpoint at the slow corner, in both levels** (sign-off item, pending): -0.5 ps in
-  route-w3-15 and -0.3 ps in eco-layout-13, at `u_stats.g_macro[2]` `wd_in[127]` behind the
-  fill stage's delay cell. The fix on main (the delay cells' setup cost and a
-  threshold swap after them) has not been laid out, so release 1.1 is not named.
+- **Release 1.1** is not named: both levels pass sign-off and the own checks in the release
+  attempt of `52459c7`, which was not a run from an empty build folder (above).
 - **Release 1.0's own misses**: the core_clk insertion delay (408.8 ps against 400 ps), and in
   its ECO the core_clk skew (104.8 ps) and insertion delay (417.7 ps). runs/route-w3-8.rst and
-  runs/eco-layout-9.rst trace them. Main's attempt meets all three (388.3 and 388.9 ps, skew
-  98.5 and 99.3 ps), and its SRAM input hold margin of the plan (+14.14 and +14.26 ps against
+  runs/eco-layout-9.rst trace them. Main's attempt meets all three (388.2 and 388.9 ps, skew
+  98.4 and 99.1 ps), and the plan's SRAM input hold margin (+14.08 and +14.20 ps against
   13 ps, estimates on the typical-only SRAM views), which release 1.0 met with +0.11 ps only.
+- `scripts/hold_count.tcl` counts only the cells named `holdN`, so the fill stage's 58 delay
+  cells (`hold_routed_N`) are not in its figures; the run records give them apart.
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,538 markers
-  in route-w3-15 (44,464 in release 1.0) in rules that stock blocks also break were not judged.
+  in route-w3-16 and 44,334 in eco-layout-14 (44,464 in release 1.0) in rules that stock blocks also break were not judged.
 - Sign-off's `rtl` check rests on 20,000 random cycles for 139 compare points (`u_expect.insert_entry[56]`
   and on, CRC-32 trees), as its note says; `equiv` proves the final netlist against synthesis in full.
 - The ECO's edit finds changed registers by random patterns, which cannot see a change behind a
@@ -251,7 +256,8 @@ check failing on an inverted gate), `make eco-layout` edits the patch into the f
 `6_final.odb` and routes it as the flow variant `eco` (`make eco-edit`, which also moves the
 readers of the registers that `eco/tct_eco.cuts` names onto the patched net given there, then
 `make eco-route`, which routes every signal net again from its global route, puts delay cells on
-hold misses and ends with `make eco-final`, renaming nets
+hold misses, routes again any signal net left without wires (`make eco-rewire`) and ends with
+`make eco-final`, renaming nets
 that share a cell's name before the final database and GDS), and `make signoff-eco` runs `signoff run signoff/tct_eco.toml --record` and `make eco-count`, which compares the frozen and the ECO's DEF and holds every instance
 added, removed, resized, moved or reconnected to 2% of the frozen design's instances; CI shows
 it rejecting each kind of change alone (`tests/cases/eco_count_*`).
