@@ -134,6 +134,10 @@ check on the patched copy (RESET XCHECK PASS, both bad inputs rejected) and
 the synthesis reuse check (rejecting the inverted frozen gate) ran in the
 make; neither reads the layout.
 
+``signoff run signoff/tct_eco.toml --release`` on the same build folder after
+that, with its own output folder, gave ``SIGNOFF PASS tct_eco: 30 passed``,
+its ``record`` check comparing the figures with ``runs/signoff.csv``.
+
 Not done
 --------
 

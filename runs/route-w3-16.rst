@@ -114,6 +114,10 @@ build folder after the make, gave:
 Its figures are those of the make's run (setup +0.004574 ns, hold
 +0.000632 ns, 61,610 timed endpoints), and ``runs/signoff.csv`` holds them.
 
+``signoff run signoff/tct.toml --release`` on the same build folder after
+that, with its own output folder, gave ``SIGNOFF PASS tct: 29 passed``,
+its ``record`` check comparing the figures with ``runs/signoff.csv``.
+
 Not done
 --------
 

@@ -105,7 +105,9 @@ its own checks again.
 | IR drop, DRC, LVS | 3%, stock classes | 2.84%, pass, pass | 2.85%, pass, pass |
 
 Every own check passes on both levels, each rejecting its bad input (runs/route-w3-16.rst,
-runs/eco-layout-14.rst). **This is not a release run**: a release run starts from an empty build
+runs/eco-layout-14.rst). `signoff run --release` on the same build folder, each level with its
+own output folder, gave SIGNOFF PASS tct (29 passed) and SIGNOFF PASS tct_eco (30 passed), the
+recorded figures compared and equal. **This is not a release run**: a release run starts from an empty build
 folder, and this make kept route-w3-14's stages, so release 1.1 is not named and release 1.0
 stays current. A release run of both levels from an empty build folder, at 8 threads, is
 expected to take about 5.5 hours (release run 1.0 took 4 h 16 min, and the fill stage and the
