@@ -668,12 +668,13 @@ a copy of the database is extracted, and each register data pin or SRAM
 input below 2 ps of hold in the flow's terms (so 15 ps at an SRAM input,
 against the plan's 13) gets the smallest ``HB`` delay cell that covers the
 deficit within the pin's setup slack, counting the cell's slow delay and
-31 ps for its input slew, load and a margin (50 ps for an ``HB1``). On
-route-w3-14's database that was 59 cells, 55 of them at ``u_stats``
-write-data inputs. In route-w3-15 one of them, allowed only 35 ps then,
-took 45.4 ps and left its input 0.5 ps short of setup, so the cost is now
-set from that figure and the threshold swap runs again after the delay
-cells. Clock
+31 ps for its input slew, load and a margin (50 ps for an ``HB1``). In
+route-w3-15 one cell, allowed only 35 ps then, took 45.4 ps and left its
+input 0.5 ps short of setup, so the cost is now set from that figure and
+the threshold swap runs again after the delay cells. On route-w3-14's
+database that gives 58 cells (route-w3-16), 54 of them at ``u_stats``
+write-data inputs; the input of route-w3-15's miss, with 44.0 ps of setup
+slack, gets none and keeps +14.08 ps of SRAM hold (an estimate). Clock
 gates (``ICGx1`` behind ``tct_clock_gate``, swapped to SLVT once the tree is built) serve register banks of
 32 bits or more whose enable is idle most cycles. The valid flops are not
 gated, because their enables are on the insert path.
