@@ -83,8 +83,8 @@ OWN_CHECKS = views check-targets check-targets-bad scan-shift scan-shift-bad sca
 	reset-lookup-bad hold-count hold-count-bad bench-assert bench-assert-bad
 
 # The ECO follows on the frozen database whatever the frozen verdict, and make fails at
-# the end if any part failed. --record renews runs/signoff.csv from this run. To keep the
-# whole run near four hours, parts that share no files run side by side: the frozen
+# the end if any part failed. --record renews runs/signoff.csv from this run. To shorten the
+# whole run (6 h 28 min at 8 threads in release run 1.1), parts that share no files run side by side: the frozen
 # sign-off beside the ECO's synthesis and edit, the frozen own checks beside the ECO's
 # detailed route, and the ECO's views beside its sign-off. No sign-off run goes beside a
 # detailed route, which takes about 30 GB of this machine's 47 at its peak; the own

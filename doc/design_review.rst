@@ -160,7 +160,8 @@ latency on an idle stream, against the 50-cycle bound) before the fix.
      - Budgets corrected in the plan.
      - Placed timing at the slow corner with scan flops, clock gates, OCV
        and uncertainty, within 5% of the period (run place-w3-2)
-     - closed at placement: -36.6 ps in place-w3-2; open for the routed design
+     - closed: -36.6 ps placed in place-w3-2; routed +4.6 ps in route-w3-17
+       (release run 1.1) and +11.1 ps in eco-layout-15, sign-off
 
 The ``ctl_clk`` flops (slave, staging and snapshot words) may exceed one
 chain of 1,000 flops. They get separate chains as needed, which the CI
@@ -305,8 +306,10 @@ patched RTL, each of which fails that run (run eco-function-1).
      - low
      - None in the design. Route-w4-1 is built at ``WAYS`` = 3 (14
        macros), which the plan now states beside the size table.
-     - The cell and flop count of the ECO layout run
-     - open
+     - The cell and flop count of the ECO layout run: eco-layout-15 has 14
+       macros, 60,355 cells after synthesis, 11,688 flops and 68,188
+       placed cells
+     - closed
    * - E3
      - The 2% limit counts instances added or changed, and the plan
        counted only added cells. Scan neighbours of the new flops, the
@@ -316,8 +319,8 @@ patched RTL, each of which fails that run (run eco-function-1).
        resized, reconnected or moved, and estimates about 1,000 instances
        (1.4%) against 1,472.
      - Comparison of the frozen and ECO DEF files in the ECO layout run
-       (``scripts/eco_count.py``): 794 changed instances against 1,350 in
-       eco-layout-12, 138 of them reconnected
+       (``scripts/eco_count.py``): 764 changed instances against 1,351 in
+       eco-layout-15, 129 of them reconnected
      - closed
    * - E4
      - The worked example listed ``K[13]`` for Identification 0x5A3C,
@@ -351,8 +354,9 @@ patched RTL, each of which fails that run (run eco-function-1).
      - The RTL applies ``K_DF`` to the registered receive digests, and the
        plan gives the real depth of both cycles. The cycle table and the
        interface are corrected.
-     - Timing of the ECO layout run for the depth; the rest is text
-     - open
+     - Timing of the ECO layout run for the depth: eco-layout-15 meets
+       setup by +11.1 ps slow at sign-off; the rest is text
+     - closed
    * - E7
      - A translator following an older DF rule could return 1,261 to
        1,280-byte IPv4 packets with DF clear.

@@ -173,9 +173,11 @@ only, so the nearer chains filled first: 13 chains took 7 of the 92 new
 core_clk flops and chain 5 took 1, which left it at 715 flops against a
 share of 720.5. With exact shares the same edit on route-w3-8's database
 gives chains of 720 and 721 flops, and the scan shift simulation passes on
-its global-route database (trial on the edit's output, not a routed
-layout). The last flops then go where room is left, so the longest links
-are 138 to 165 um (eco-layout-7: 114 to 168 um); each link over 10 um gets
+its global-route database (trial on the edit's output); in eco-layout-15
+the chains hold 757 to 759 flops on 0 to 13 and 540 on 14 and 15, and the
+simulation passes on the final database. In that trial the last flops go
+where room is left, so the longest links are 138 to 165 um (eco-layout-7:
+114 to 168 um); each link over 10 um gets
 a buffer beside its neighbour. The buffer's output net has a name of its
 own (``eco_scan_linkN``), apart from the buffer's (``eco_scanN``).
 
@@ -191,7 +193,8 @@ on route-w3-8's database that is 35 flops, and the flop's output then reads
 92.8 ps at global route. A later flop that joins after the same neighbour
 takes the successor from behind an earlier link buffer, which is then left
 without a load (7 in eco-layout-8), and the sweep now removes such
-buffers. Neither change has been through a detailed route yet.
+buffers. Both changes are in eco-layout-15, which passes sign-off, its slew
+check (``electrical``) among them.
 
 The leaf buffers came after eco-layout-4, where the new flops hung on the
 leaves as extra loads and 25 of them read 68.1 ps of clock slew at the

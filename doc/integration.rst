@@ -52,27 +52,26 @@ than 30 ps apart at either corner.
      - Fast
      - Run
    * - ``core_clk`` register latency, min / mean / max (ps)
-     - 312.9 / 361.5 / 417.7
-     - 189.5 / 220.0 / 262.4
-     - eco-layout-9
+     - 289.8 / 339.2 / 388.9
+     - 194.7 / 222.7 / 259.7
+     - eco-layout-15
    * - ``ctl_clk`` register latency, min / mean / max (ps)
-     - 344.1 / 369.5 / 386.4
-     - 201.1 / 217.7 / 233.3
-     - eco-layout-9
+     - 327.2 / 354.5 / 378.1
+     - 209.5 / 227.5 / 248.3
+     - eco-layout-15
    * - ``ctl_clk`` mean less ``core_clk`` mean (ps, at most 30)
-     - 8.0
-     - -2.3
-     - eco-layout-9
+     - 15.3
+     - 4.8
+     - eco-layout-15
 
 The figures are ``check_targets`` on the ECO's final database, which the
 chip uses, with its extracted parasitics (``make eco-check-targets`` in
-release run 1.0, with the frozen floorplan's database beside it). The plan's targets are 400 ps
-for the latest register and 100 ps (slow) and 75 ps (fast) of core_clk
-skew. The ECO's layout meets the fast skew target (73.0 ps) and misses the
-slow one (104.8 ps) and the latest register at the slow corner (417.7 ps);
-the frozen block measured 311.3 / 360.2 / 408.8 ps slow and 188.9 / 219.2 /
-261.9 ps fast (route-w3-7 to route-w3-10). The chip's clock tree must allow
-for the figures as measured.
+release run 1.1, with the frozen floorplan's database beside it). The
+plan's targets are 400 ps for the latest register and 100 ps (slow) and
+75 ps (fast) of skew, and the ECO's layout meets them, with core_clk skew
+of 99.1 ps slow and 65.0 ps fast. The frozen block measured 289.8 / 338.4 /
+388.2 ps slow and 194.2 / 222.1 / 259.0 ps fast (route-w3-17). The chip's
+clock tree must allow for the figures as measured.
 
 In scan shift both clocks run at 10 ns, in phase.
 
@@ -189,12 +188,12 @@ block, signal or supply, reaches into that band.
 Power and bumps
 ===============
 
-The block draws 119.7 mW on the bench's workload at 941 ps (runs route-w3-7
-to route-w3-10, sign-off's power check at the typical corner; the ECO's
-layout eco-layout-9 of release 1.0 also reads 119.7 mW). Of this, 111.9 mW are the
-SRAMs: their stated 4 mW (256x64) and 6 mW (256x128) each, 70 mW for the 14,
-and the rest the power in their Liberty views. The cells take 7.8 mW. That is
-2.7 W/mm2 over the core.
+The block draws 121.0 mW on the bench's workload at 941 ps (eco-layout-15,
+sign-off's power check at the typical corner; the frozen block route-w3-17
+reads 120.9 mW). Of this, 111.9 mW are the SRAMs: their stated 4 mW
+(256x64) and 6 mW (256x128) each, 70 mW for the 14, and the rest the power
+in their Liberty views. The cells take 9.1 mW. That is 2.7 W/mm2 over the
+core.
 The figure is an estimate, since the SRAMs have typical-only views and stated
 powers. Its static IR drop is held to 3% of the supply on each rail, counted
 from the bumps.
@@ -228,13 +227,12 @@ centres in block coordinates are as follows (run place-w3-2).
 The grid is centred on the core and keeps only the pads whose straps fit
 inside it. The flow writes the feed points to ``power_sources.toml`` beside
 its floorplan results, 16 points a pad where its M9 and M8 straps cross.
-The sign-off IR figure rests on that model: 2.81% (19.7 mV) on VDD and
-2.50% (17.5 mV) on VSS at the power above, against 3% (run route-w3-7; the
-ECO's layout reads 2.82% and 2.50%), so
-the grid as built (M1 and M2 rails,
-M5 and M6 straps at 5.4 um pitch, M7, and the M8 and M9 straps under the
-pads) meets the limit with 0.19 points to spare; a block drawing about 6%
-more, or a pad left out, would not. A chip bump plan with fewer or more
+The sign-off IR figure rests on that model: 2.85% (19.9 mV) on VDD and
+2.62% (18.4 mV) on VSS at the power above, against 3% (eco-layout-15; the
+frozen block route-w3-17 reads 2.84% and 2.64%), so the grid as built (M1
+and M2 rails, M5 and M6 straps at 5.4 um pitch, M7, and the M8 and M9
+straps under the pads) meets the limit with 0.15 points to spare. A block
+drawing about 5% more, or a pad left out, would not. A chip bump plan with fewer or more
 widely spaced bumps invalidates it.
 
 SRAMs
@@ -250,15 +248,13 @@ of the block include the macro paths as timed with these views.
 Scan
 ====
 
-All flops are scan flops, 11,075 in the frozen block and 11,167 in the
+All flops are scan flops, 11,596 in the frozen block and 11,688 in the
 ECO's layout, on 16 chains of at most 1,000 flops, stitched by placement,
-from ``scan_in[i]`` to ``scan_out[i]``. In the ECO's layout of release
-1.0 (eco-layout-9, as in eco-layout-8) chains 0, 2 and 4 to 8 hold 720 flops and chains 1, 3
-and 9 to 13 hold 721 (``core_clk``), and chains 14 and 15 hold 540 each
-(``ctl_clk``); ``scripts/scan_shift.py`` shifted a pattern through every
-chain of it with no wrong or unknown bit. The frozen block (route-w3-7 to
-route-w3-10) has 713 and 714; eco-layout-7 had 715 on chain 5, which failed
-the script's share rule. The ``ctl_clk`` flops have
+from ``scan_in[i]`` to ``scan_out[i]``. In the ECO's layout (eco-layout-15)
+chains 0 to 13 hold 757 to 759 flops (``core_clk``), and chains 14 and 15
+hold 540 each (``ctl_clk``). ``scripts/scan_shift.py`` shifted a pattern
+through every chain of it with no wrong or unknown bit. The frozen block
+(route-w3-17) has 751 and 752 on chains 0 to 13. The ``ctl_clk`` flops have
 separate chains, so no chain mixes clocks. In shift mode both clocks run at
 10 ns in phase, with 4 ns allowed at all ports, ``scan_en`` included, and
 ``scan_en`` may change between any two edges. In functional mode ``scan_en``
@@ -307,8 +303,8 @@ hold at the chip. The views are written from ``constraints/tct_views.sdc``,
 which reads the functional constraints without their driving cells,
 because the timing model counts a driving cell into every arc from an
 input, the clock ports included (about 25 ps). ``make views`` wrote them
-from the routed databases of release run 1.0: route-w3-10 (the frozen
-block, into ``build/views/``) and eco-layout-9 (``make eco-views``, the DF
+from the routed databases of release run 1.1: route-w3-17 (the frozen
+block, into ``build/views/``) and eco-layout-15 (``make eco-views``, the DF
 and Identification ECO, into ``build/eco/views/``), both of which passed
 sign-off. **The chip uses the ECO's views**, since the ECO is the design
 that goes to silicon; the frozen block's views are kept for comparison.
@@ -317,23 +313,22 @@ Both sets are build results and are not committed.
 What was checked and what was not
 =================================
 
-Release run 1.0 (``make signoff`` at ``3e92d9c``) signed both levels off
+Release run 1.1 (``make signoff`` at ``dce2240``) signed both levels off
 with the project's sign-off command and ran the own checks named above.
 The chip team should know what lies outside them:
 
-- Hold at the fast corner is met by 0.02 ps in the ECO's layout
-  (eco-layout-9) and 0.1 ps in the frozen block, on a ``u_stats`` register
-  into an SRAM write-data input. Timing beside the chip's own logic, or
-  with SRAM views other than the typical-only ones, can read a miss there.
-  No flat timing of the block inside the chip was run here.
+- Hold at the fast corner is met by 2.2 ps in the ECO's layout
+  (eco-layout-15, a scan input of ``u_rx``) and 0.6 ps in the frozen block.
+  The SRAM inputs have at least 14.2 ps (14.1 ps in the frozen block)
+  against the plan's margin of 13 ps, an estimate on the typical-only SRAM
+  views. Timing beside the chip's own logic can read less. No flat timing
+  of the block inside the chip was run here.
 - Every figure that rests on the SRAMs' typical-only views is an estimate:
   their read and write paths, their power and the IR drop.
-- The plan's clock targets are missed at the slow corner: core_clk
-  insertion delay 417.7 ps against 400 ps and skew 104.8 ps against
-  100 ps in the ECO's layout (408.8 ps and 97.6 ps in the frozen block).
-  The chip's clock tree must allow for the latencies as measured (Clocks).
+- The core_clk tree meets the plan's 100 ps skew at the slow corner by
+  0.9 ps in the ECO's layout (1.6 ps in the frozen block).
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples
-  them, and markers in the rules that stock blocks also break (44,216 in
+  them, and markers in the rules that stock blocks also break (44,334 in
   the ECO's layout) were not judged.
 - The kit has no LVS deck: the GDS's metal and vias were traced to the
   cells' pins, and no device was extracted. The SRAMs are black boxes

@@ -723,8 +723,9 @@ The transmit port registers sit at the north-west corner beside their pins,
 and a late leaf there is lifted to an ancestor near the middle of the core,
 which adds up to 195 um of wire. Buffering that feed again after the lift
 takes back what the lift gained (cts-w3-10), so in route-w3-5 these
-registers still lie 48 to 52 ps from the mean. They need a feed of their own
-from the root, faster than the tree's path to the corner.
+registers still lie 48 to 52 ps from the mean. In route-w3-17 (release run
+1.1) every ``core_clk`` port register lies within 33.4 ps of the mean at the
+slow corner (27.4 ps typical, 25.8 ps fast), against 47.05 ps allowed.
 
 The latency itself is about eight buffer stages and a gate, 30 to 45 ps each
 at the slow corner. With LVT buffers the latest register of route-w3-10 sat
@@ -897,20 +898,21 @@ so we add 10% of it.
 ``scripts/check_targets.tcl`` measures the worst hold slack of every SRAM
 input at the fast corner on the final database with its extracted
 parasitics. Inputs tied to a constant (90 bits of ``wd_in`` in the table
-SRAMs) have no path and are left out. In route-w3-10 (release run 1.0) the
-worst is +0.1 ps at ``wd_in[29]`` of ``u_stats.g_macro[0].u_sram.u_macro``,
-from the frozen register ``u_stats.g_entry[1].entry_record[284]``, and eight
-inputs lie below 13 ps. Sign-off of eco-layout-9 read +0.02 ps on the same
-kind of path. Both figures are estimates, since they rest on the typical
-SRAM views, and both layouts miss the margin.
+SRAMs) have no path and are left out. In route-w3-17 (release run 1.1) the
+worst is +14.08 ps at ``wd_in[127]`` of ``u_stats.g_macro[2].u_sram.u_macro``,
+and eco-layout-15 reads +14.20 ps at the same input. Both figures are
+estimates, since they rest on the typical SRAM views, and both layouts meet
+the margin.
 
-Note that the flow's own session after detailed routing read -4.5 ps on
-this path in route-w3-10. That session read the extracted parasitics once
-for both corners, and only the slow corner got them, so the fast corner was
-timed without the extracted wire capacitance. Read once for each corner, the
-same parasitics give +0.1 ps, as sign-off does, and the session now reads
-them so. It repairs setup only, so the margin has to come from the hold
-repair before it, which works on global-route wires.
+Note that the flow's own session after detailed routing read -4.5 ps at
+``wd_in[29]`` of ``u_stats.g_macro[0]`` in route-w3-10. That session read
+the extracted parasitics once for both corners, and only the slow corner
+got them, so the fast corner was timed without the extracted wire
+capacitance. Read once for each corner, the same parasitics give +0.1 ps,
+as sign-off does, and the session now reads them so. It repairs setup only,
+so the margin comes from the hold repair before it, which works on
+global-route wires, and from the delay cells that the fill stage puts on
+the routed wires (Clocking and modes, above).
 
 That repair therefore gives the SRAM clock pins 21 ps of hold uncertainty,
 the constraints' 8 ps and the 13 ps margin, and keeps its own 15 ps hold
@@ -967,7 +969,7 @@ the logs understate it.
      - 8.1% of the placed cells
 
 The four template SRAMs take 1,627 of the SRAM buffers. The clock of
-``u_gen.g_template[0]`` hangs below a port leaf's delay buffer and came 77 ps
+``u_gen.g_template[0]`` hung below a port leaf's delay buffer and came 77 ps
 late, and its inputs alone took 527. Of the 769 scan links with a buffer,
 579 join banks behind different gates, while 87 of the 9,441 links inside
 one leaf needed one. About 150 buffers on links inside one tree come from
@@ -987,7 +989,9 @@ their banks early at the fast corner. The SLVT tree of route-w3-11 holds
 lower, and the template SRAM clocks lie within 11 ps of the mean at the
 fast corner in the global-route estimate (grt-w3-10), but the SRAM margin
 of 21 ps in the repair after global routing costs buffers of its own, so
-the SRAM class did not fall to 2,700.
+the SRAM class did not fall to 2,700. The tree of route-w3-17 (release run
+1.1) holds 6,101 (697 shift, 2,968 SRAM, 2,436 functional), besides the
+fill stage's 58 delay cells, which ``hold_count`` does not count.
 
 Floorplan
 =========
@@ -1065,8 +1069,8 @@ an error when the macros do not fit, before the outline is frozen.
 
 The planned size is about 50,000 cells. ``WAYS`` is 3 because that value
 comes nearest. Each way costs about 1,800 cells (256 valid flops, their
-selects and the compare), and the flow's synthesis gives 58,208 cells at
-three ways and 60,035 at four. The specification's cell limit is 100,000.
+selects and the compare), and the flow's synthesis gave 58,208 cells at
+three ways and 60,035 at four (synth-w3-1, synth-w4-1). The specification's cell limit is 100,000.
 
 Pins are placed by edge and in bit order: 583 on the west edge (MAC
 streams), 150 on the north edge (clocks, resets, ``tod_time``, AXI4-Lite) and
@@ -1940,7 +1944,7 @@ row without a result names the run still to be made.
      - place-w3-1 (outline script)
    * - Scan chain lengths
      - at most 1,000 a chain
-     - 14 chains of 644 or 645 ``core_clk`` flops, 2 of 540 ``ctl_clk`` flops
+     - 14 chains of 751 or 752 ``core_clk`` flops, 2 of 540 ``ctl_clk`` flops
      - ``make ci`` placement of the committed RTL (scan stitch and layout check)
    * - Worst setup slack, ``func``, slow corner, placed (ps)
      - no worse than -47
@@ -1948,17 +1952,18 @@ row without a result names the run still to be made.
      - place-w3-2
    * - Worst setup and hold slack, routed, all modes and corners (ps)
      - at least 0
-     - setup -8.6 (slow, ``func``, 2 endpoints), hold +4.5 (fast); setup pending
-     - route-w3-5, sign-off
+     - setup +4.6 (slow, ``func``, at an SRAM write-data input, an
+       estimate), hold +0.6 (fast)
+     - route-w3-17 (release run 1.1), sign-off
    * - Cycles from the transmit timestamp to the acceptance of the first beat
      - fixed
      - 2 in every frame, with and without stalls
      - timestamp assertion of the testbench's transmit model, every run
    * - Total power (mW)
      - about 110 (estimate)
-     - 119.7, of which 111.9 are the SRAMs' stated figures (estimate)
-     - route-w3-5, sign-off
+     - 120.9 (estimate)
+     - route-w3-17 (release run 1.1), sign-off
    * - Static IR drop, VDD and VSS
      - at most 3%
-     - 2.81% (19.7 mV), the worse rail
-     - route-w3-5, sign-off
+     - 2.84% (19.9 mV, VDD), the worse rail (estimate)
+     - route-w3-17 (release run 1.1), sign-off

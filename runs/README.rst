@@ -9,7 +9,7 @@ mode, read with the sign-off SDC, with ideal clocks and placement parasitics up 
 propagated clocks from the clock tree on. Routed runs give sign-off's own figures from extracted
 parasitics. Hold is at the fast corner. Figures that rest on the SRAMs' typical-only timing views are estimates. A dash is a figure
 that the run did not produce. ``runs/signoff.csv`` holds the figures of the last
-recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` and ``signoff run signoff/tct_eco.toml --record`` (route-w3-16 and eco-layout-14, the release attempt of 52459c7; release run 1.0's figures are in its records, route-w3-10 and eco-layout-9).
+recorded sign-off run, written by ``signoff run signoff/tct.toml --record`` and ``signoff run signoff/tct_eco.toml --record`` (route-w3-17 and eco-layout-15, release run 1.1 at dce2240; release run 1.0's figures are in its records, route-w3-10 and eco-layout-9).
 Rows are in the order in which the runs were made. Global-route figures are estimates on
 global-route parasitics, and "own session" figures come from ``scripts/tree_report.tcl`` with the
 final SPEF, one corner a session, where no sign-off ran. Hold buffers are the cells named
@@ -801,3 +801,23 @@ as 1,878 and 1,782 and hold 3,553 and 4,668.
      - 0
      - 10,561
      - `eco-layout-14 <eco-layout-14.rst>`_
+   * - route-w3-17
+     - release run 1.1: one ``make signoff NUM_CORES=8`` of dce2240 from an empty build folder, without a stop; SIGNOFF PASS; check_targets passes every target; the same detailed-route and fill-stage checksums as route-w3-14 and route-w3-16, and the same sign-off figures as route-w3-16
+     - +4.6
+     - 0
+     - 6,101
+     - +0.6
+     - 0 (global route)
+     - 0
+     - 10,456
+     - `route-w3-17 <route-w3-17.rst>`_
+   * - eco-layout-15
+     - the ECO on route-w3-17's database in release run 1.1, the eco-rewire stage inside the make; SIGNOFF PASS; 764 changed instances against 1,351; check_targets passes
+     - +11.1
+     - 0
+     - \-
+     - +2.2
+     - \-
+     - 0
+     - 10,561
+     - `eco-layout-15 <eco-layout-15.rst>`_

@@ -7,200 +7,111 @@ back against a hashed table of expectations. Per stream it counts good, lost, re
 mismatched, corrupted and MAC-errored frames and keeps their latency. It is one flat ASAP7 block,
 `tct`, clocked at 1.0625 GHz, with 14 SRAM macros at the chosen three table ways.
 
-![routed layout of eco-layout-9](runs/eco-layout-9-routed.png)
+![routed layout of eco-layout-15](runs/eco-layout-15-routed.png)
 
-The picture is the routed layout of run eco-layout-9, the DF and Identification ECO of release
-1.0, which goes to silicon (macros, cells and signal wires, without the power grid). The frozen
-block's layout is runs/route-w3-7-routed.png, which route-w3-8 to route-w3-10 reproduced exactly.
+The picture is the routed layout of run eco-layout-15, the DF and Identification ECO of release
+1.1, which goes to silicon (macros, cells and signal wires, without the power grid). The frozen
+block's layout is runs/route-w3-17-routed.png.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit `3e92d9c`, and it is still the current release.** Release run 1.0 is one
-`make signoff` at that commit, in a clean worktree from an empty build folder, 8 threads, without
-a stop (runs/route-w3-10.rst, runs/eco-layout-9.rst). It rebuilt both levels to GDS, ran
-`signoff run --record` on each and the own checks, and took 4 h 16 min. In it:
+**Release 1.1 is commit `dce2240`, and its ECO layout is the design that goes to silicon.**
+Release run 1.1 is one `make signoff NUM_CORES=8` at that commit, in a clean clone from an empty
+build folder, without a stop or a stage run by hand (runs/route-w3-17.rst,
+runs/eco-layout-15.rst). It rebuilt both levels to GDS, ran `signoff run --record` on each and
+every own check, and took 6 h 28 min. In it:
 
-- the frozen block `tct` (route-w3-10): **SIGNOFF PASS**, 28 checks passed;
-- the DF and Identification ECO `tct_eco` (eco-layout-9), the design that goes to silicon:
+- the frozen block `tct` (route-w3-17): **SIGNOFF PASS**, 28 checks passed;
+- the DF and Identification ECO `tct_eco` (eco-layout-15), the design that goes to silicon:
   **SIGNOFF PASS**, 29 checks passed;
+- every own check passed on both levels, and each rejected its bad input;
 - `signoff run --release` on the same build folder, run after the make with its own output
-  folder, passed on each: SIGNOFF PASS tct (29 passed) and SIGNOFF PASS tct_eco (30 passed).
+  folder for each level, gave SIGNOFF PASS tct (29 passed) and SIGNOFF PASS tct_eco (30 passed),
+  the recorded figures compared and equal.
 
-Sign-off's limits are met on both levels. **The design is not signed off against the whole plan,
-though**: the own check `check_targets` fails on three targets of the plan that sign-off does not
-judge (the core_clk insertion delay at the slow corner in both levels, and the core_clk skew at
-the slow corner in the ECO), and fast-corner hold in the ECO is met with 0.02 ps of margin.
-
-**Release 1.0 has four faults at its ports**, found after it and mended on main
-(runs/function-3.rst). Integrators of release 1.0 should know them:
-
-- a ctl reset that cuts an RXSTATE_READ waiting in the statistics unit can leave the next
-  command without a B response, until another ctl reset with no command running in the core;
-- a ctl reset that cuts an RXSTATE_WRITE held back by traffic can write an all-zero record;
-- a COMMAND write accepted in the ctl cycle in which a core reset begins ends with SLVERR but
-  leaves STATUS.error clear;
-- with two valid entries of one key (a TEMPLATE_WRITE and a rewinding TXSTATE_WRITE while the
-  stream runs), a correctly translated frame can be judged against the other entry.
-
-## Main since release 1.0
-
-Main differs from release 1.0 in these ways:
-
-- **RTL.** The core keeps its own copy of a unit command's write flag, stream and data from the
-  cycle the command starts (521 flops behind one clock gate in `tct_sched`), and no command
-  starts in the cycle in which an RXSTATE_READ finishes. A COMMAND write accepted as the core
-  reset arrives sets STATUS.error. The lookup clears the lowest way whose key and digest match,
-  else the lowest with the key, in the frozen RTL and in the ECO's patch. Each mend has a
-  directed test in the bench that failed before it (`test=ctl_reset_read`,
-  `test=ctl_reset_write`, `test=core_reset_command`, `test=repeated_key`, runs/function-3.rst).
-- **Shift mode times `scan_en`.** `constraints/tct_shift.sdc` no longer holds `scan_en` by case
-  analysis, so its 4 ns input delay times it into every SE pin and clock gate test enable at
-  10 ns, and the capture paths are timed at 10 ns too. In release 1.0 no sign-off mode timed
-  a path from `scan_en`.
-- **The ECO's count.** `scripts/eco_count.py` counts every instance added, removed, resized,
-  moved or reconnected (any pin on another net) against 2% of the frozen design's instances.
-  Release 1.0's figure of 672 against 1,312 counted added, resized and removed cells only.
-- **Clock tree stage.** SLVT tree buffers and gates, long feeds buffered again after the port
-  balance, SRAM clocks fed again, and each scan chain's first flop near its clock's mean
-  (doc/plan.rst, Clock tree sizes; trials grt-w3-8 to grt-w3-15, route-w3-11 to route-w3-13).
-- **Routed-database edits before the fill** (`flow/scripts/pre_fill.tcl`). The repeaters that
-  feed the north-west transmit port leaf and the core reset synchronizer's leaf become
-  `BUFx12f`/`BUFx16f`, and every register data pin or SRAM input below 2 ps of hold in the
-  flow's terms (15 ps at an SRAM input, the plan's 13 ps and a margin) gets a delay cell where its
-  setup slack covers the cell (50 ps for an `HB1`); the touched nets are routed again together,
-  and the threshold swap runs once more after them (runs/route-w3-15.rst, runs/route-w3-16.rst).
-  The ECO's route puts delay cells on its own hold misses below 0.5 ps in the same way, and
-  `make eco-rewire` then routes any signal net that the route left without wires
-  (runs/eco-layout-14.rst).
-- **The ECO's edit at a cut.** The lookup's digest flag now steers the way pick, so the patched
-  valid clears differ from the frozen ones only when a table key matches, which the edit's
-  random patterns never make. The patch keeps `u_table.digest_equal` through synthesis, and
-  `eco/tct_eco.cuts` moves the frozen pick's readers of the registered digest flags onto it
-  (doc/eco_layout.rst, Finding the patch). The reuse check's bad case now finds its gate by net
-  name, since the old one named a gate that a new synthesis had renamed.
-- **Bench.** `test=ctl_reset_overlap` keeps a receive-state command waiting while a cut record
-  write finishes, which catches `u_stats.command_busy` stuck at 0, and `make bench-assert` runs
-  the bench with the RTL's 21 concurrent assertions, which sign-off's build leaves out
-  (runs/function-4.rst).
-
-**Release attempt of `52459c7`**: one `make signoff NUM_CORES=8` in the clone of the earlier
-attempts, whose stages up to detailed routing have the same inputs as those of `60a1f2b`, so the
-make ran again from the fill stage, with `--record` on both levels (3 h from the fill stage to
-the end). After it, on the same build folder: the frozen block's sign-off again without the
-pending row of the attempt before, whose miss was gone, and the ECO's `make eco-rewire` (added in
-`ee04bff`, since the route had left 50 nets without wires), `make eco-final`, its sign-off and
-its own checks again.
-
-| item | limit | route-w3-16 (frozen) | eco-layout-14 (ECO) |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | **PASS**, 28 passed | **PASS**, 29 passed |
-| setup, slow / typical / fast | 0 ps | +4.6 / +136.5 / +178.1 ps | +11.1 / +134.9 / +175.7 ps |
-| hold, fast | 0 ps | +0.6 ps | +2.2 ps |
-| shift mode, `scan_en` timed | 0 ps | setup +4.62 ns from `scan_en`, hold +0.6 ps | setup +4.61 ns, hold +2.2 ps |
-| port registers from the mean, slow / typical / fast | 47.05 ps | 33.4 / 27.4 / 25.8 ps | 33.2 / 27.3 / 27.1 ps |
-| equivalence with synthesis and RTL | pass | pass | pass |
-| core_clk latest register and skew, slow (plan) | 400 ps, 100 ps | 388.2 ps, 98.4 ps | 388.9 ps, 99.1 ps |
-| SRAM input hold, fast (plan) | 13 ps | +14.08 ps (estimate) | +14.20 ps (estimate) |
-| instances added or changed | under 2% | - | 764 of 1,351 (626 added, 6 removed, 3 resized, 129 reconnected) |
-| IR drop, DRC, LVS | 3%, stock classes | 2.84%, pass, pass | 2.85%, pass, pass |
-
-Every own check passes on both levels, each rejecting its bad input (runs/route-w3-16.rst,
-runs/eco-layout-14.rst). `signoff run --release` on the same build folder, each level with its
-own output folder, gave SIGNOFF PASS tct (29 passed) and SIGNOFF PASS tct_eco (30 passed), the
-recorded figures compared and equal. **This is not a release run**: a release run starts from an empty build
-folder, and this make kept route-w3-14's stages, so release 1.1 is not named and release 1.0
-stays current. A release run of both levels from an empty build folder, at 8 threads, is
-expected to take about 5.5 hours (release run 1.0 took 4 h 16 min, and the fill stage and the
-ECO's rewire now add about 1.5 hours).
+The plan's targets that sign-off does not judge (insertion delay and skew of both trees, the SRAM
+input hold margin, SLVT share, the reserved M7 tracks and the pin order) are met on both levels,
+as `check_targets` measures them. Release 1.0 (`3e92d9c`) is superseded. Its records are
+runs/route-w3-10.rst and runs/eco-layout-9.rst, and the port faults that it has are in
+runs/function-3.rst.
 
 ## Targets and results
 
-The tables give release run 1.0's figures. Both modes were timed at the slow, typical and fast
+The tables give release run 1.1's figures. Both modes were timed at the slow, typical and fast
 corners with extracted parasitics. Figures that rest on the SRAMs' typical-only views are
 estimates.
 
-**The frozen block `tct`**: route-w3-10. Its final netlist and every sign-off figure equal those
-of route-w3-9, route-w3-8 and route-w3-7 (`runs/signoff.csv` came out unchanged).
+**The frozen block `tct`**: route-w3-17.
 
-| item | target | result (route-w3-10, equal to route-w3-7 to route-w3-9) |
+| item | target | result (route-w3-17) |
 |---|---|---|
-| setup, functional mode | 0 ps at 941 ps | +11.9 ps slow, +144.6 ps typical, +188.2 ps fast |
-| hold, functional mode | 0 ps | +0.1 ps fast (an SRAM write-data input, no margin), +5.6 ps typical, +6.9 ps slow |
-| scan shift mode | 10 ns | setup +4.98 ns; hold +0.1 ps fast |
-| port registers from the clock mean | 47.05 ps | 45.3 ps slow, 39.7 ps typical, all 875 within; fast and ctl_clk pass |
-| clock slew at register pins | 60 ps, typical | 47.0 ps |
-| signal slew and load | 320 ps, 23.04 fF | 306.2 ps slow, 279.9 ps typical; 17.6 fF |
-| core_clk tree skew | 100 ps slow, 75 ps fast (plan) | 97.6 ps slow, 73.1 ps fast |
-| ctl_clk tree skew | 100 ps slow, 75 ps fast (plan) | 42.6 ps slow, 32.4 ps fast |
-| insertion delay, latest register | 400 ps slow (plan) | core_clk 408.8 ps (mean 360.2), missed; ctl_clk 385.8 ps (mean 369.0) |
-| cells | about 50,000 | 56,113 after synthesis (52,455 logic); 65,623 placed, of which 5,347 hold buffers |
-| utilization (cells and macros over the core) | 52% at floorplan | 52.2% at floorplan, 55.4% final |
-| SLVT share | at most 25% | 5.0% (3,278 cells, 19 of them swapped after routing) |
+| setup, functional mode | 0 ps at 941 ps | +4.6 ps slow (a `u_stats` SRAM write-data input behind a delay cell, an estimate), +136.5 ps typical, +178.1 ps fast |
+| hold, functional mode | 0 ps | +0.6 ps fast, +11.0 ps typical, +26.0 ps slow |
+| scan shift mode | 10 ns | setup +4.62 ns (from `scan_en`); hold +0.6 ps fast |
+| port registers from the clock mean | 47.05 ps | core_clk 33.4 ps slow, 27.4 ps typical, 25.8 ps fast, all 878 within; ctl_clk 28.3 ps against 94.1 ps |
+| clock slew at register pins | 60 ps, typical | 34.9 ps |
+| signal slew and load | 320 ps, 23.04 fF | 313.4 ps slow, 253.0 ps typical; 17.8 fF |
+| core_clk latest register and skew | 400 ps, 100 ps slow, 75 ps fast (plan) | 388.2 ps (mean 338.4 ps), 98.4 ps slow; 64.8 ps fast |
+| ctl_clk latest register and skew | 400 ps, 100 ps slow, 75 ps fast (plan) | 380.5 ps (mean 355.6 ps), 53.3 ps slow; 40.3 ps fast |
+| SRAM input hold, fast | 13 ps (plan) | +14.08 ps (estimate) |
+| cells | about 50,000 | 57,136 after synthesis (53,470 logic, 11,596 registers); 67,568 placed, of which 6,101 hold buffers and 58 delay cells of the fill stage |
+| utilization (cells and macros over the core) | 52% at floorplan | 52.7% at floorplan, 56.1% final |
+| SLVT share | at most 25% | 6.7% (4,556 cells) |
 | reserved M7 tracks | no block metal | none on the 989 tracks |
 | pins | sides and order of the plan | 583 west, 150 north, 33 south, in order |
 | core and die | fixed at freeze | core 185.598 x 241.920 um, die 189.918 x 246.240 um (46,765 um2) |
-| power on the workload | - | 119.7 mW at the typical corner: 111.9 mW the SRAMs (70 mW their stated 4 and 6 mW each, the rest their Liberty's own), 7.8 mW the cells (estimate) |
-| static IR drop | 3% per rail | VDD 2.81% (19.7 mV), VSS 2.50% (17.5 mV) |
+| power on the workload | - | 120.9 mW at the typical corner, of which 111.9 mW the SRAMs (estimate) |
+| static IR drop | 3% per rail | VDD 2.84% (19.9 mV), VSS 2.64% (18.5 mV) |
 | throughput | at most 3 cycles between inserts and lookups | 3 and 3, 0.45% refused |
-| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC deck 0 beyond the stock classes (44,464 stock markers); LVS passes |
-| bench, coverage, mutants, gate-level simulation | pass | pass: lines 99.8%, branches 98.9%, mutants 100% |
-| own checks | pass | views, scan shift (16 chains), scan order and reset checks pass; check_targets fails on the core_clk insertion delay at the slow corner; each check rejects its bad input |
+| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC 0 beyond the stock classes (44,538 stock markers); LVS passes |
+| bench, coverage, mutants, gate-level simulation | pass | pass: lines 100%, branches 99.1%, mutants 100% (30 of 30) |
+| own checks | pass | views, check_targets, scan shift (16 chains of 751 or 752 flops and 540 each for ctl_clk), scan order, reset check, hold count and bench assertions pass, each rejecting its bad input |
 
-**The DF and Identification ECO `tct_eco`**: eco-layout-9, laid into route-w3-10's final database.
-Since eco-layout-8 (the previous release attempt, SIGNOFF FAIL on 327.7 ps of slew at one new
-flop's output net, runs/eco-layout-8.rst), the edit gives each new flop whose chain successor lies
-more than 10 um away a buffer that drives the way back (35 flops), and sweeps the scan link buffers
-that later links leave without a load.
+**The DF and Identification ECO `tct_eco`**: eco-layout-15, laid into route-w3-17's final
+database.
 
-| item | target | eco-layout-9 (release run 1.0, `3e92d9c`) |
+| item | target | result (eco-layout-15) |
 |---|---|---|
 | sign-off | SIGNOFF PASS | **PASS**, 29 checks |
-| setup, functional mode | 0 ps at 941 ps | +12.4 ps slow, +146.4 ps typical, +189.9 ps fast |
-| hold, functional mode | 0 ps | +0.02 ps fast (a frozen `u_stats` register into an SRAM write-data input, no margin), +5.3 ps typical, +6.4 ps slow |
-| scan shift mode | 10 ns | setup +4.98 ns; hold +0.02 ps fast |
-| port registers from the clock mean | 47.05 ps | 46.0 ps slow, 39.2 ps typical, 42.4 ps fast, all 875 within |
-| clock slew at register pins | 60 ps, typical | 47.5 ps |
-| signal slew and load | 320 ps, 23.04 fF | 309.2 ps slow; 17.2 fF |
-| instances added or changed | under 2% of the frozen design | 660 added, 1 resized and 11 removed: 672 against 1,312; reconnected instances were not counted then (the own count counts them since `60a1f2b`) |
-| cells | - | 60,091 after synthesis; 11,167 flops |
+| setup, functional mode | 0 ps at 941 ps | +11.1 ps slow, +134.9 ps typical, +175.7 ps fast |
+| hold, functional mode | 0 ps | +2.2 ps fast, +13.6 ps typical, +26.2 ps slow |
+| scan shift mode | 10 ns | setup +4.61 ns (from `scan_en`); hold +2.2 ps fast |
+| port registers from the clock mean | 47.05 ps | core_clk 33.2 ps slow, 27.3 ps typical, 27.1 ps fast, all 878 within |
+| clock slew at register pins | 60 ps, typical | 34.5 ps |
+| signal slew and load | 320 ps, 23.04 fF | 312.2 ps slow; 17.9 fF |
+| core_clk latest register and skew | 400 ps, 100 ps slow, 75 ps fast (plan) | 388.9 ps (mean 339.2 ps), 99.1 ps slow; 65.0 ps fast |
+| SRAM input hold, fast | 13 ps (plan) | +14.20 ps (estimate) |
+| instances added or changed | under 2% of the frozen design | 764 against 1,351: 626 added, 6 removed, 3 resized, 129 reconnected |
+| cells | - | 60,355 after synthesis; 11,688 flops; 68,188 placed |
 | frozen ports, pins and order, outline, supply layers | unchanged | 0 changes each (frozen check passes) |
-| power on the workload | - | 119.7 mW at the typical corner (estimate, as above) |
-| static IR drop | 3% per rail | VDD 2.82% (19.7 mV), VSS 2.50% (17.5 mV) |
-| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC 0 beyond the stock classes (44,216 stock markers); LVS passes |
+| power on the workload | - | 121.0 mW at the typical corner (estimate, as above) |
+| static IR drop | 3% per rail | VDD 2.85% (19.9 mV), VSS 2.62% (18.4 mV) |
+| routing, DRC, LVS | no violation beyond a stock block's | router 0; DRC 0 beyond the stock classes (44,334 stock markers); LVS passes |
 | bench, coverage, mutants of the patched copy | pass | pass |
-| scan chains | within 4 flops of the even share, shift simulation | 720 or 721 flops on chains 0 to 13, 540 on 14 and 15; SCAN SHIFT PASS |
-| core_clk skew and latest register, slow | 100 ps, 400 ps (plan) | **104.8 ps, 417.7 ps**, missed (fast skew 73.0 ps) |
-| own checks of the ECO | pass | cell count, reset check on the patched copy, synthesis reuse check and scan shift pass, each rejecting its bad input; check_targets fails on the two figures above; views built |
+| scan chains | within 4 flops of the even share, shift simulation | 757 to 759 flops on chains 0 to 13, 540 on 14 and 15; SCAN SHIFT PASS |
+| own checks of the ECO | pass | check_targets, cell count, reset check on the patched copy, synthesis reuse check, scan shift and hold count pass, each rejecting its bad input; views built |
 
 ## Status
 
 Closed in this state: the specification with the cases of both plan reviews and of the ECO's
-review (`doc/design_review.rst`), the self-checking bench (12 runs, four of them with two to four tests each), constraints for both modes, the flow from RTL to GDS with the project's hooks, and the
-sign-off of both levels in release run 1.0 (above). Since route-w3-6, far register groups more than 60 um from their
-leaf take the leaf buffer's input (trial grt-w3-2), which brought the last late port register
-inside its allowance, and the routed database gets a threshold swap for setup (19 cells to SLVT
-in route-w3-7, setup -23.3 to +11.9 ps). The swap finds its cells in sessions of its own on a
-copy of the database, because extraction inside the routing session once dropped router patches
-(runs/vt-swap-1.rst, runs/eco-layout-5.rst).
+review (`doc/design_review.rst`), the self-checking bench (12 runs, four of them with two to four
+tests each), constraints for both modes, the flow from RTL to GDS with the project's hooks, the
+ECO, and the sign-off of both levels in release run 1.1 (above).
 
 Open:
 
-- **Release 1.1** is not named: both levels pass sign-off and the own checks in the release
-  attempt of `52459c7`, which was not a run from an empty build folder (above).
-- **Release 1.0's own misses**: the core_clk insertion delay (408.8 ps against 400 ps), and in
-  its ECO the core_clk skew (104.8 ps) and insertion delay (417.7 ps). runs/route-w3-8.rst and
-  runs/eco-layout-9.rst trace them. Main's attempt meets all three (388.2 and 388.9 ps, skew
-  98.4 and 99.1 ps), and the plan's SRAM input hold margin (+14.08 and +14.20 ps against
-  13 ps, estimates on the typical-only SRAM views), which release 1.0 met with +0.11 ps only.
 - `scripts/hold_count.tcl` counts only the cells named `holdN`, so the fill stage's 58 delay
-  cells (`hold_routed_N`) are not in its figures; the run records give them apart.
+  cells (`hold_routed_N`) are not in its figures. The run records give them apart.
 - The DRC deck ran on 95 of the die's 475 windows, as sign-off samples them, and 44,538 markers
-  in route-w3-16 and 44,334 in eco-layout-14 (44,464 in release 1.0) in rules that stock blocks also break were not judged.
+  in route-w3-17 and 44,334 in eco-layout-15 in rules that stock blocks also break were not judged.
 - Sign-off's `rtl` check rests on 20,000 random cycles for 139 compare points (`u_expect.insert_entry[56]`
-  and on, CRC-32 trees), as its note says; `equiv` proves the final netlist against synthesis in full.
+  and on, CRC-32 trees), as its note says. `equiv` proves the final netlist against synthesis in full.
 - The ECO's edit finds changed registers by random patterns, which cannot see a change behind a
-  wide compare; such a change needs a cut or `--force`, and sign-off's `equiv` is what catches a
+  wide compare. Such a change needs a cut or `--force`, and sign-off's `equiv` is what catches a
   miss (doc/eco_layout.rst).
+- Fast-corner hold is met by 0.6 ps in the frozen block and 2.2 ps in the ECO, and the SRAM input
+  hold margin by about 1 ps, on typical-only SRAM views. No flat timing of the block inside the
+  chip was run here.
 
 ## Using the repository
 
